@@ -1,0 +1,185 @@
+.. ===========================================================================
+.. interface.rst -- ports, registers and ordering rules
+.. ===========================================================================
+
+==================================
+Kahayan-CTU interface description
+==================================
+
+1 Ports
+=======
+
+1.1 Request ports
+-----------------
+
+Each of the four request ports is a valid/ready link in the ``clk`` domain.
+A transfer takes place at every rising edge of ``clk`` at which
+``req<p>_valid`` and ``req<p>_ready`` are both high. ``req<p>_valid`` and the
+payload must stay stable while ``req<p>_valid`` is high and ``req<p>_ready``
+is low. The ports are listed below for p = 0 to 3.
+
+=====================  ====  =====  ==========================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==========================================
+``req<p>_valid``       in    1      Request valid
+``req<p>_ready``       out   1      Slot free and core ready (register output)
+``req<p>_index``       in    11     Capability index
+``req<p>_offset``      in    48     Byte offset in the capability
+``req<p>_len``         in    16     Length in bytes (0 is checked as 1)
+``req<p>_op``          in    3      Operation code, selects a permission bit
+``req<p>_tag``         in    8      Returned unchanged with the result
+=====================  ====  =====  ==========================================
+
+1.2 Result ports
+----------------
+
+Each result port is a valid/ready link in the ``clk`` domain that delivers
+results in request order of its own request port. ``rsp<p>_valid`` and the
+payload are register outputs and stay stable until the transfer.
+
+=====================  ====  =====  ==========================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==========================================
+``rsp<p>_valid``       out   1      Result valid
+``rsp<p>_ready``       in    1      Result accepted
+``rsp<p>_paddr``       out   52     Physical address, or ``R``, or 0
+``rsp<p>_tag``         out   8      Tag of the request
+``rsp<p>_status``      out   4      Status code
+=====================  ====  =====  ==========================================
+
+The status codes and the result address of each are given in the
+specification (section 3.5, Status codes).
+
+1.3 Maintenance port
+--------------------
+
+The maintenance port is an AHB-Lite slave in the ``hclk`` domain.
+
+=====================  ====  =====  ==========================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==========================================
+``ahb_hresetn``        in    1      Fabric reset, active low, synchronous
+``ahb_hsel``           in    1      Slave select
+``ahb_haddr``          in    12     Byte address in the 4 KiB window
+``ahb_htrans``         in    2      Transfer type
+``ahb_hwrite``         in    1      Write
+``ahb_hsize``          in    3      Transfer size
+``ahb_hwdata``         in    32     Write data
+``ahb_hready``         in    1      Previous transfer done
+``ahb_hreadyout``      out   1      This slave's transfer done
+``ahb_hresp``          out   1      ERROR response
+``ahb_hrdata``         out   32     Read data
+=====================  ====  =====  ==========================================
+
+1.4 Clocks, resets and test
+---------------------------
+
+=====================  ====  =====  ==========================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==========================================
+``clk``                in    1      Core clock, 943 ps
+``rst_n``              in    1      Core reset, active low, asynchronous
+``hclk``               in    1      Fabric clock, 2.5 ns
+``scan_en``            in    1      Scan shift enable
+``test_mode``          in    1      Test mode, reset taken from ``rst_n``
+``scan_in``            in    12     Scan chain inputs
+``scan_out``           out   12     Scan chain outputs, low until stitched
+=====================  ====  =====  ==========================================
+
+2 Registers
+===========
+
+2.1 Register map
+----------------
+
+The registers are 32 bits wide at word addresses in the 4 KiB window.
+
+=======  ===========  ======  =========  =====================================
+Offset   Name         Access  Reset      Contents
+=======  ===========  ======  =========  =====================================
+0x000    ``ID``       R       0x4B430100 Block identifier
+0x004    ``STATUS``   R       --         Bit 0 commit busy, bit 1 core ready
+0x008    ``CONTROL``  RW      0          Bit 0 descriptor parity inject,
+                                         bit 1 page parity inject
+0x00C    ``COMMIT``   RW      --         Bits 7:0 row, bits 10:8 bank,
+                                         bit 16 bank type (0 descriptor,
+                                         1 page). A write starts a commit.
+0x020    ``STAGE0``   RW      --         Staging word 0 (row bits 31:0)
+...      ...          ...     ...        ...
+0x03C    ``STAGE7``   RW      --         Staging word 7 (row bits 255:224)
+=======  ===========  ======  =========  =====================================
+
+Unused bits read as zero and are ignored on writes. ``COMMIT`` and the staging
+words take no reset and read back what was last written.
+
+2.2 Transfers
+-------------
+
+A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready``
+and ``ahb_htrans[1]`` are high. ``ahb_htrans[0]`` is ignored, so NONSEQ and
+SEQ behave alike, and IDLE and BUSY are ignored. Every accepted transfer ends
+with OKAY in its first data-phase cycle (``ahb_hreadyout`` stays high), or
+with the two-cycle ERROR response. The slave never inserts wait states.
+
+A transfer gets ERROR, and has no effect, in each of the cases below.
+
+==============================================  ================================
+Case                                            Decided from
+==============================================  ================================
+``ahb_hsize`` is not 2 (32 bits)                Address phase
+``ahb_haddr[1:0]`` is not 0                     Address phase
+Offset not in the register map                  Address phase
+Write to ``ID`` or ``STATUS``                   Address phase
+Write to ``CONTROL``, ``COMMIT`` or a staging   Address phase
+word while commit busy is set
+Write to ``COMMIT`` while core ready is clear   Address phase
+Write to ``COMMIT`` with bit 16 set and a row   Write data
+above 63
+==============================================  ================================
+
+Commit busy in the table includes a ``COMMIT`` write in its data phase, so a
+write that follows a commit at once gets ERROR. Reads never change state.
+
+3 Ordering and contention
+=========================
+
+The outcome where requests meet on one bank, row or slot is given below.
+
+=====================================================  =======================================
+Case                                                   Outcome
+=====================================================  =======================================
+Two ports ask for one descriptor or page bank in       Round robin per bank. The loser waits
+one cycle                                              a cycle. Results keep per-port order.
+Two ports ask for one row                              Served one after the other, as above
+A maintenance write and a port ask for one bank        The write first, the port a cycle later
+Order of results across ports                          Free
+Order of results on one port                           Request order
+A commit and requests to its row                       Requests accepted after busy is seen
+                                                       clear see the new row. Earlier ones
+                                                       see the old or the new row, never a mix.
+No slot free on a port                                 ``req<p>_ready`` low until one returns
+Result port held with ``rsp<p>_ready`` low             Results wait in the ordering buffer.
+                                                       None is lost or repeated.
+=====================================================  =======================================
+
+4 Timing at the ports
+=====================
+
+With no contention a result leaves 8 cycles after its request
+(section 4.2 of the specification), and a port accepts one request per cycle
+while it has a free slot. A port with ``ORDER_DEPTH`` free slots accepts a
+burst of that many requests at one per cycle, and returns them at one per
+cycle.
+
+5 Resets
+========
+
+After ``rst_n`` is released the core initializes for 256 cycles, and then
+``req<p>_ready`` rises on every port. A request is accepted in the first cycle
+that ``req<p>_ready`` is high. During a core reset ``rsp<p>_valid`` is low and
+results in flight are dropped. The AHB slave is unaffected except that
+``STATUS`` shows core ready clear and commits get ERROR.
+
+After ``ahb_hresetn`` is released the slave accepts a transfer in the first
+cycle. ``CONTROL`` reads 0, and commit busy reads set for eight ``hclk``
+cycles. The core is unaffected and keeps translating.

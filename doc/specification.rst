@@ -1,0 +1,373 @@
+.. ===========================================================================
+.. specification.rst -- Kahayan-CTU block specification
+.. ===========================================================================
+
+==================================
+Kahayan-CTU block specification
+==================================
+
+1 Design
+========
+
+Kahayan-CTU is the capability translation unit of one accelerator cluster of
+a secure DPU. It takes capability-relative DMA requests on four request
+ports, checks each one against a descriptor, relocates it, looks the
+relocated page up in a four-way page cache, and returns a physical address
+or a status on four result ports, in request order per port. The block is
+one flat level, ``kahayan_ctu``, built in ASAP7 at 943 ps with about 50,000
+standard cells and 16 SRAM macros.
+
+This specification refines the architecture plan of the block. The block's
+requirements take precedence over both. The port and register behaviour that
+verification depends on is given in the interface description, and the
+review findings are tracked in the design review table.
+
+2 Names and parameters
+======================
+
+The top-level names used by the limits, the constraints and the flow are
+listed below.
+
+=================================  =============================================
+Item                               Name
+=================================  =============================================
+Level and top module               ``kahayan_ctu``
+Core clock, core reset             ``clk`` (943 ps), ``rst_n`` (active low)
+Fabric clock, fabric reset         ``hclk`` (2.5 ns), ``ahb_hresetn`` (active low)
+Modes                              ``func``, ``shift``
+Request ports, p = 0 to 3          ``req<p>_*``, west edge
+Result ports, p = 0 to 3           ``rsp<p>_*``, east edge
+Maintenance port                   ``ahb_*``, north edge
+Test ports                         ``scan_en``, ``test_mode``, ``scan_in[11:0]``,
+                                   ``scan_out[11:0]``
+Descriptor banks D0 to D7          ``fakeram_256x128``
+Page-cache banks P0 to P7          ``fakeram7_64x256``
+=================================  =============================================
+
+The block has one sizing parameter. ``ORDER_DEPTH`` is the number of result
+slots per port, which is also the port's in-flight limit, the request-queue
+depth and the stage-2 queue depth. It may be set from 4 to 16. Its value is
+derived in section 7.
+
+3 Formats
+=========
+
+3.1 Capability index
+--------------------
+
+The capability index selects the descriptor bank with ``index[2:0]`` and the
+row with ``index[10:3]``, so that consecutive indexes fall in different
+banks.
+
+3.2 Descriptor
+--------------
+
+Each descriptor is one 128-bit row of a descriptor bank, laid out as follows.
+
+==========  ============================================================
+Bits        Field
+==========  ============================================================
+47:0        Base
+95:48       Limit, the size of the region in bytes
+103:96      Permission, one bit for each operation code
+119:104     Version, stored for software and never compared
+120         Valid
+126:121     Zero
+127         Even parity over bits 126:0
+==========  ============================================================
+
+3.3 Page entry
+--------------
+
+A page-cache row holds four 64-bit entries (ways). Way ``w`` occupies row
+bits ``64w+63:64w``. Each entry is laid out as follows.
+
+==========  ============================================================
+Bits        Field
+==========  ============================================================
+0           Valid
+23:1        Tag, ``R[47:25]``
+59:24       Physical page number (PPN)
+62:60       Zero
+63          Even parity over bits 62:0
+==========  ============================================================
+
+3.4 Translation
+---------------
+
+The effective length ``E`` is ``len``, or 1 where ``len`` is zero. The
+relocated address is ``R = base + offset`` in 48 bits. The checks are
+evaluated together and the status is chosen by priority (section 3.5).
+
+====================  ==========================================================
+Check                 Condition for the fault
+====================  ==========================================================
+Descriptor parity     The XOR of all 128 row bits is 1
+Invalid descriptor    Row bit 120 is 0
+Permission            ``perm[op]`` is 0
+Bounds                ``offset + E > limit`` in 49 bits, or ``base + offset``
+                      carries out of bit 47
+Page crossing         ``R[15:0] + E > 0x10000`` in 17 bits
+Page parity           Some way with its valid bit set has odd parity
+Multiple hit          More than one way is valid with a tag equal to ``R[47:25]``
+Page miss             No way is valid with a tag equal to ``R[47:25]``
+====================  ==========================================================
+
+The page lookup uses bank ``R[18:16]``, row ``R[24:19]`` and tag
+``R[47:25]``. The four ways are compared in parallel.
+
+3.5 Status codes
+----------------
+
+Each result carries one 4-bit status. The codes are listed below from the
+highest priority down. Bit 3 is set for every fault that software must
+handle. Page crossing is not a bounds fault: the engine knows only the
+offset, and the base need not be page aligned, so the result returns ``R``
+for the engine to split the transfer at the page boundary and retry.
+
+=========  ======================  ==========================================
+Code       Status                  Result address ``rsp<p>_paddr``
+=========  ======================  ==========================================
+``0x8``    Descriptor parity       0
+``0x9``    Invalid descriptor      0
+``0xA``    Permission fault        0
+``0xB``    Bounds fault            0
+``0x2``    Page crossing           ``{4'h0, R}``
+``0xC``    Page parity error       0
+``0xD``    Multiple hit            0
+``0x1``    Page miss               ``{4'h0, R}``
+``0x0``    OK                      ``{PPN, R[15:0]}``
+=========  ======================  ==========================================
+
+A request whose status is decided before the page lookup (codes ``0x8`` to
+``0xB`` and ``0x2``) does not request a page bank. It still passes every
+stage and leaves with the same latency as any other request.
+
+4 Microarchitecture
+===================
+
+4.1 Units
+---------
+
+Each port has a front end in the west strip, a check unit and a stage-2
+queue in the centre, and a back end in the east strip. The banks and the
+crossbars between them are shared.
+
+======================  =========================================================
+Unit                    Contents
+======================  =========================================================
+Front end               Ingress register, request queue, slot counter, ready
+Descriptor crossbar     Eight bank arbiters, request crossbar, row return
+Descriptor bank         ``fakeram_256x128`` behind its wrapper
+Check unit              Parity, valid, permission, bounds, page crossing, base add
+Stage-2 queue           Relocated requests waiting for a page bank
+Page crossbar           Eight bank arbiters, second crossbar, result return
+Page bank               ``fakeram7_64x256``, tag register, four-way compare
+Back end                Tag queue, ordering buffer, output register
+Maintenance             AHB-Lite slave (``hclk``), commit crossing, initialization
+======================  =========================================================
+
+4.2 Pipeline
+------------
+
+Every stage takes one cycle when uncontended. Edge ``e0`` is the edge at which
+``req<p>_valid`` and ``req<p>_ready`` are both sampled high. The table gives
+the register that each stage ends on.
+
+=====  =========================================================  =======
+Stage  Work                                                        Ends at
+=====  =========================================================  =======
+A      Request captured in the ingress register, then written        e1
+       into the request queue
+I      Queue head arbitrates for its descriptor bank. The grant       e2
+       returns in the same cycle, and the request crossbar drives
+       the bank's ``addr_in`` and ``ce_in`` pins directly.
+D      Descriptor SRAM read. The row returns through the              e3
+       descriptor crossbar to the port's check register.
+C      Checks and the base add. Result written into the stage-2       e4
+       queue.
+Q      Queue head arbitrates for its page bank. The second            e5
+       crossbar drives the bank's pins and its tag register.
+P      Page SRAM read, four-way compare, parity and multiple hit.     e6
+       Result in the bank's result register.
+R      Result returns through the return crossbar and is merged       e7
+       with the port's status into the ordering buffer.
+O      Ordering-buffer head moves to the output register.             e8
+=====  =========================================================  =======
+
+The latency ``L`` is the number of ``clk`` edges from the edge that accepts a
+request to the first edge after which ``rsp<p>_valid`` is high for it. With
+no contention ``L`` is 8 from every descriptor bank and every page bank,
+because every bank is reached through the same registers.
+
+Each port issues in request order at stage I and again at stage Q, and every
+bank has a fixed read latency. Results therefore reach a port's ordering
+buffer in request order, and the ordering buffer is a first-in first-out
+queue of ``ORDER_DEPTH`` entries. Stage I and stage Q never look past a
+blocked head.
+
+4.3 Arbitration
+---------------
+
+Each bank has its own arbiter. A maintenance write to a bank takes that bank
+in the cycle it is requested and blocks every port. Otherwise the requesting
+ports are served round robin: the port granted last has the lowest priority
+in the next cycle in which the bank is requested. A port that loses keeps its
+head request and asks again in the next cycle.
+
+4.4 Slots and back-pressure
+---------------------------
+
+A result slot is taken at acceptance and returned when the result is
+delivered (``rsp<p>_valid`` and ``rsp<p>_ready`` sampled high at edge
+``t``). The delivery is registered in the east strip at ``t`` and updates the
+slot counter in the west strip at ``t+1``. ``req<p>_ready`` is a register
+output, set at ``t+1`` when a slot is free, so a returned slot can accept a
+new request at ``t+2``. The request queue and the stage-2 queue have
+``ORDER_DEPTH`` entries each and can never overflow. Back-pressure therefore
+acts only at acceptance. ``req<p>_ready`` is low while the core is in reset or
+initializing.
+
+5 Maintenance
+=============
+
+5.1 Commits
+-----------
+
+Descriptors and page entries are written through the AHB-Lite slave (see the
+interface description for the registers). Software writes the staging words
+and then the commit register, which names the bank type, the bank and the
+row. A descriptor commit writes words 0 to 3 as the row, and a page commit
+words 0 to 7. Hardware replaces bit 127 of a descriptor, and bit 63 of each
+page entry, with the even parity of the other bits, inverted where the
+parity-inject bit of that bank type was set when the commit was written.
+There is no read path from the banks.
+
+5.2 Commit crossing
+-------------------
+
+A commit crosses from ``hclk`` to ``clk`` by a four-phase level handshake.
+The request level enters ``clk`` through two flops. When the core sees the
+request, the initialization is done and no commit is active, it writes the
+row in one bank cycle and raises the acknowledge level. The acknowledge
+returns to ``hclk`` through two flops, the request falls, and the core lowers
+the acknowledge after it sees the request low. Commit busy is the request
+level, or the synchronized acknowledge, or a commit write in its data phase,
+or the settling count after an AHB reset (section 5.4).
+
+The staging words, the commit fields and the sampled inject bit are written
+only while the handshake is idle, take no reset, and drive the SRAM write
+data pins through the parity generator. Their paths into ``clk`` are bounded
+by one core period with the hold check cut, because they are stable whenever
+a bank samples them.
+
+A commit takes effect for every request accepted after commit busy is seen
+clear in the status register. A request accepted before that may return
+either the old or the new row. A row is written in one SRAM write, so a
+request never sees a mix of two rows.
+
+5.3 Initialization
+------------------
+
+After the core reset is released, the core writes every row of all 16 banks
+in 256 cycles (page banks take row ``n mod 64``). The write data of every bank
+is forced to zero while the initialization level is set, so that each row
+reads as invalid with correct parity whatever the staging words hold. The
+level rises one cycle after the core reset asserts and falls one cycle after
+the last initialization write. In both cycles no bank is written, so the hold
+check from the level to the write data pins is cut. A testbench assertion
+checks that no bank write is sampled at an edge where the level changes.
+
+5.4 Resets
+----------
+
+``rst_n`` resets the core alone. It enters a two-flop synchronizer with
+asynchronous assertion and synchronous release (not scanned), followed by one
+ordinary ``clk`` flop that drives every synchronous reset of the core, so that
+both the assertion and the release are timed. In ``shift`` mode
+(``test_mode`` = 1) the core reset comes from the ``rst_n`` pin. Every core
+flop that needs a reset resets synchronously. Core ready is the
+initialization-done flop gated by the ``rst_n`` pin, so it falls when
+``rst_n`` is asserted even with ``clk`` stopped, and crosses into ``hclk``
+through two flops.
+
+A core reset alone empties every queue and pipeline, drops results in flight
+without delivering them, holds ``req<p>_ready`` and ``rsp<p>_valid`` low, and
+restarts the initialization. A commit whose request is still high when the
+core leaves reset is performed after the initialization.
+
+``ahb_hresetn`` is a synchronous input of ``hclk`` timed with the AHB budget,
+so the slave answers a transfer in the first cycle after release. It resets
+the AHB state, the control register (inject bits off), the request level and
+the acknowledge synchronizer, and starts a settling count of eight ``hclk``
+cycles during which commit busy stays set. The count covers a request that
+the core sampled just before the reset, whose acknowledge then returns and
+keeps busy set until the core has finished. The staging words and the commit
+fields keep their values and are not written while ``ahb_hresetn`` is low.
+An AHB reset therefore either lets a commit already taken by the core finish
+with its own data, or cancels it before the core has taken it. It never makes
+the core write a row with other data. A clock stop of ``clk`` during an AHB
+reset with a commit in flight is outside this guarantee.
+
+6 Test and clock gating
+=======================
+
+Scan is full scan with ``SDFH*`` cells, swapped in after the floorplan and
+stitched by location after a first global placement. Chains 0 to 10 hold
+``clk`` flops, enter on the west edge and leave on the east edge. Chain 11
+holds the ``hclk`` flops and uses the north edge. Each chain holds at most
+1,000 flops. The two flops of each synchronizer sit next to each other in
+their chain, and no chain ends on a first stage. The reset synchronizer's
+two flops and the SRAMs are not scanned.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a wrapper, on the
+request-queue, stage-2 queue, ordering-buffer and tag-queue entries and on
+the staging words, with the test enable tied to ``scan_en``. A gate's enable
+includes its domain's reset exactly where the registers behind it have a
+reset. Registers that face ports, and the SRAM clock pins, are never gated.
+
+7 Throughput and sizing
+=======================
+
+A slot is held from acceptance at ``e0`` to the edge at which it can accept
+again, which is ``L + 3`` edges later with outputs always ready (delivery at
+``e9``, counter at ``e10``, next acceptance at ``e11``). The conflict-free
+ceiling per port is therefore ``ORDER_DEPTH / 11``. Bank conflicts at stages I
+and Q add waits. The reference model's cycle mode, which has this stage count,
+slot return and arbitration, gives the sustained rate on uniformly random
+indexes and offsets for each depth. ``ORDER_DEPTH`` is the smallest depth that
+reaches 2.625 translations per cycle (2.5 with 5% margin), raised to the depth
+nearest 50,000 cells where synthesis allows.
+
+8 Floorplan
+===========
+
+The floorplan follows the data from west to east: front ends, descriptor
+banks, check units and stage-2 queues, page banks, back ends. The core
+height is set first to at least 182 um, so that two 84 um descriptor banks
+sit flush with the north and south edges with a mid channel of at least
+10 um. The width follows from 46% utilization of the standard cells over the
+area that macros and halos leave free, with the aspect near 1.4:1. Every
+macro's pin edge faces a logic channel. The derivation and the placed figures
+are in the floorplan section of the flow documentation.
+
+9 Constraints
+=============
+
+The constraints are given by mode and follow the specification's limits. Both
+modes run the corners SS, TT and FF with 5% derates on cells and nets and 10%
+on the typical-only SRAM views.
+
+===============  ======  ===========  ============
+Ports            Mode    Input delay  Output delay
+===============  ======  ===========  ============
+``req*``         func    420 ps       420 ps
+``rsp*``         func    470 ps       470 ps
+``ahb_*``        func    1.0 ns       1.0 ns
+``scan_*``       both    20%          20%
+All others       shift   20%          20%
+===============  ======  ===========  ============
+
+The crossing paths (request level, acknowledge, core ready, staging words,
+commit fields) and ``rst_n`` are bounded by one core period with
+``set_max_delay -ignore_clock_latency``, and their hold checks are cut.
