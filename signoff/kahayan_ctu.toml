@@ -1,0 +1,118 @@
+# =============================================================================
+# kahayan_ctu.toml -- sign-off configuration of the flat block
+# =============================================================================
+
+include = "signoff/kahayan_ctu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/kahayan_ctu/synth.v"
+def   = "build/kahayan_ctu/final.def"
+gds   = "build/kahayan_ctu/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kahayan_ctu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kahayan_ctu.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# SRAM macros
+# -----------------------------------------------------------------------------
+
+# The kit's model of the descriptor bank ORs each write into the row, and the
+# page-cache bank has none, so both use the project's own models.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike and ignores IDLE and BUSY, so only htrans[1] is decoded"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion into the two-flop reset synchronizer, and the core-ready gate ahead of an hclk synchronizer"
+
+# In shift mode test_mode takes the core reset straight from the pin, so the
+# pin reaches every core flop and the reset scheme does not apply.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "the tester drives rst_n as a clk input while test_mode bypasses the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.commit_req_q*"]
+reason = "commit request level of the four-phase handshake, two flops in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_maint.commit_ack_q*"]
+reason = "commit acknowledge level of the four-phase handshake, two flops in hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_maint.init_zero_q*"]
+reason = "core ready, the inverted initialization level gated by rst_n, two flops in hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.g_stage*.stage_q*", "u_ahb_slave.commit_type_q*", "u_ahb_slave.commit_bank_q*",
+          "u_ahb_slave.commit_row_q*", "u_ahb_slave.commit_inject_q*"]
+reason = "staging words, commit fields and inject bit are written only while the handshake is idle and are sampled after the synchronized request"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The top's bumps are taken at twice the M9 strap pitch, in rows 48 um apart
+# that alternate between the two nets. Each point lies on the centre line of
+# one of the block's M9 straps, west of the east strip, so that the outline
+# may still narrow.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+[power.sources]
+VDD = [["M9",   8.16,  26.0], ["M9",  56.16,  26.0], ["M9", 104.16,  26.0], ["M9", 152.16,  26.0], ["M9", 200.16,  26.0],
+       ["M9",   8.16,  74.0], ["M9",  56.16,  74.0], ["M9", 104.16,  74.0], ["M9", 152.16,  74.0], ["M9", 200.16,  74.0],
+       ["M9",   8.16, 122.0], ["M9",  56.16, 122.0], ["M9", 104.16, 122.0], ["M9", 152.16, 122.0], ["M9", 200.16, 122.0],
+       ["M9",   8.16, 170.0], ["M9",  56.16, 170.0], ["M9", 104.16, 170.0], ["M9", 152.16, 170.0], ["M9", 200.16, 170.0]]
+VSS = [["M9",  30.16,  26.0], ["M9",  78.16,  26.0], ["M9", 126.16,  26.0], ["M9", 174.16,  26.0],
+       ["M9",  30.16,  74.0], ["M9",  78.16,  74.0], ["M9", 126.16,  74.0], ["M9", 174.16,  74.0],
+       ["M9",  30.16, 122.0], ["M9",  78.16, 122.0], ["M9", 126.16, 122.0], ["M9", 174.16, 122.0],
+       ["M9",  30.16, 170.0], ["M9",  78.16, 170.0], ["M9", 126.16, 170.0], ["M9", 174.16, 170.0]]
