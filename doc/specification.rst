@@ -46,7 +46,7 @@ Page-cache banks P0 to P7          ``fakeram7_64x256``
 
 The block has one sizing parameter. ``ORDER_DEPTH`` is the number of result
 slots per port, which is also the port's in-flight limit, the request-queue
-depth and the stage-2 queue depth. It may be set from 4 to 16. Its value is
+depth and the stage-2 queue depth. It may be set from 4 to 16. Its value, 16, is
 derived in section 7.
 
 3 Formats
@@ -333,11 +333,28 @@ A slot is held from acceptance at ``e0`` to the edge at which it can accept
 again, which is ``L + 3`` edges later with outputs always ready (delivery at
 ``e9``, counter at ``e10``, next acceptance at ``e11``). The conflict-free
 ceiling per port is therefore ``ORDER_DEPTH / 11``. Bank conflicts at stages I
-and Q add waits. The reference model's cycle mode, which has this stage count,
-slot return and arbitration, gives the sustained rate on uniformly random
-indexes and offsets for each depth. ``ORDER_DEPTH`` is the smallest depth that
-reaches 2.625 translations per cycle (2.5 with 5% margin), raised to the depth
-nearest 50,000 cells where synthesis allows.
+and Q add waits. The reference model's cycle mode has this stage count, slot
+return and arbitration, and gives the sustained rate on uniformly random
+indexes and offsets for each depth. Its figures (bench run ``model``) are
+listed below with the cell count of a synthesis at each depth.
+
+=====  ==================  ==============  =======================
+Depth  Sustained per cycle  Ceiling (x/11)  Cells after synthesis
+=====  ==================  ==============  =======================
+6      2.103               2.182           --
+7      2.410               2.545           --
+8      2.677               2.909           28,197
+12     3.149               4.364           33,650
+16     3.206               5.818           39,078
+=====  ==================  ==============  =======================
+
+The smallest depth that reaches 2.625 translations per cycle (2.5 with 5%
+margin) is 8. Among the depths from 8 to 16, the one nearest 50,000 cells is
+16, whose synthesis gives 39,078 cells and whose placed design, with scan,
+hold buffers, taps and repair, comes closest to the planned size. So
+``ORDER_DEPTH`` is 16. Each further four entries per port add about 5,500
+cells, and the sustained rate is within 1% of its limit from depth 14 on,
+because bank conflicts and not slots then bind.
 
 8 Floorplan
 ===========

@@ -57,9 +57,11 @@ module ctu_ahb_slave (
     .q       (ack_sync)
   );
 
+  // Core ready belongs to the core, so an AHB reset leaves its synchronizer
+  // running and STATUS keeps showing it.
   ctu_sync2 u_ready_sync (
     .clk     (hclk),
-    .reset_n (ahb_hresetn),
+    .reset_n (1'b1),
     .d       (core_ready_async),
     .q       (ready_sync)
   );
