@@ -1,0 +1,61 @@
+# =============================================================================
+# tools.mk -- command lines of synthesis, layout, simulation and equivalence
+# =============================================================================
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+OPENROAD ?= openroad
+KLAYOUT  ?= klayout
+
+comma := ,
+
+# Synthesis: tools/synth.tcl reads SYNTH_* from the environment
+SYNTH_RUN = $(GATESYN) tools/synth.tcl
+
+# Layout session: one script, pinned threads, its own log. The hooks give
+# the tool's own options, which the flow scripts append where they exist.
+# $(call PNR_RUN,script,log)
+PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) -log $(2) $(1)
+
+# Pictures come from the open tools, from a DEF
+# $(call IMAGE_RUN,script,log)
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(NUM_THREADS) -log $(2) $(1)
+
+# GDS merge: $(call GDS_RUN,script,log,settings) with settings as -rd name=value
+GDS_RUN = $(KLAYOUT) -zz $(3) -r $(1) > $(2) 2>&1
+
+# Simulation of a file list
+# $(call SIM_RUN,file_list,top,seed)
+SIM_RUN = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence of a layout netlist with the RTL. The checker refuses paths
+# through links and inputs in its own folder, so it runs in the real folder
+# with its inputs one level down. Scan is held off and the scan outputs are
+# taken off both sides.
+# $(call EQUIVALENCE_RUN,folder,netlist)
+define EQUIVALENCE_RUN
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(LIBS_SS)) --remove-port scan_out \
+	    -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 || { tail $(1)/reference.log; exit 1; }
+	@python3 scripts/drop_output.py $(2) $(1)/in/netlist.v scan_out
+	@cp -r $(OUT)/synth/stages $(1)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $(DESIGN)"; \
+	  echo "verilog_design2_top: $(DESIGN)"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIBS_SS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {'scan_en': 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NUM_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; } > $(1)/job.yaml
+	@cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; exit $$status
+endef
