@@ -1,0 +1,270 @@
+# =============================================================================
+# Makefile -- kahayan_ctu implementation, RTL to GDS and hand-off views
+# =============================================================================
+
+DESIGN           ?= kahayan_ctu
+NUM_THREADS      ?= 4
+BUILD            ?= build
+OUT              ?= $(BUILD)/$(DESIGN)
+FLOW_DIR         ?= flow
+BLOCK_DIR        ?= $(FLOW_DIR)/$(DESIGN)
+PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC         ?= constraints/$(DESIGN).flow.sdc
+SIGNOFF_SDC_DIR  ?= /opt/signoff
+SYNTH_PARAMETERS ?=
+LEAK_PRICE       ?= 0.04
+
+include tools/tools.mk
+-include model/model.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route finish gds views signoff signoff-early ci-flow \
+        check-floorplan check-floorplan-bad equivalence images pnr-script clean FORCE
+
+all: gds views
+
+# -----------------------------------------------------------------------------
+# Platform files
+# -----------------------------------------------------------------------------
+LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR   = $(PLATFORM_DIR)/lef
+SRAM_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+# $(call corner_libs,corner,vt)
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(2)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(2)_$(1)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(2)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(2)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib
+
+# LVT first, SLVT where a path needs it. RVT gives only the instantiated
+# clock gate and the port driver that the constraints name.
+LIBS_SS = $(call corner_libs,SS,LVT) $(call corner_libs,SS,SLVT) \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(SRAM_LIBS)
+LIBS_TT = $(call corner_libs,TT,LVT) $(call corner_libs,TT,SLVT) \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz $(SRAM_LIBS)
+LIBS_FF = $(call corner_libs,FF,LVT) $(call corner_libs,FF,SLVT) \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(SRAM_LIBS)
+
+LEF_FILES = $(LEF_DIR)/asap7_tech_1x_201209.lef \
+            $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(LEF_DIR)/fakeram_256x128.lef \
+            $(LEF_DIR)/fakeram7_64x256.lef
+
+GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+export DESIGN NUM_THREADS FLOW_DIR BLOCK_DIR PLATFORM_DIR FLOW_SDC
+export LIBS_SS LIBS_TT LIBS_FF LEF_FILES GDS_FILES
+export BUILD_DIR = $(OUT)
+export NETLIST   = $(OUT)/synth.v
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage reruns when the hash of its inputs changes: its scripts, the
+# settings named in STAGE_VARIABLES and the stamp of the stage before it.
+STAGE_VARIABLES = DESIGN FLOW_SDC LEAK_PRICE SYNTH_PARAMETERS PLATFORM_DIR
+
+# $(call stamp,files)
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); $(foreach v,$(STAGE_VARIABLES),echo '$(v)=$($(v))';) } \
+	    | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+SDC_FILES   = $(sort $(wildcard $(dir $(FLOW_SDC))*.sdc))
+LIB_SCRIPTS = $(FLOW_DIR)/lib/common.tcl $(BLOCK_DIR)/setup.tcl tools/pnr_hooks.tcl $(SDC_FILES)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+synth: $(OUT)/synth.v
+
+$(OUT)/synth.hash: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+
+$(OUT)/synth.v: $(OUT)/synth.hash
+	@mkdir -p $(OUT)/synth
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(OUT)/synth/rtl.f
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(OUT)/synth SYNTH_FILES=$(OUT)/synth/rtl.f \
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_LIBS="$(LIBS_SS)" LEAK_PRICE=$(LEAK_PRICE) \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	    $(SYNTH_RUN) > $(OUT)/synth/synth.log 2>&1 || { tail -20 $(OUT)/synth/synth.log; exit 1; }
+	cp $(OUT)/synth/synth.v $@
+	@grep -h "FLOW-040\|^cells\|^area\|worst slack\|SLVT share" $(OUT)/synth/synth.log
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+# $(call layout_stage,name,previous,scripts)
+define layout_stage
+$(OUT)/$(1).hash: $(if $(2),$(OUT)/$(2).odb,$(OUT)/synth.v) FORCE
+	$$(call stamp,$(3) $(LIB_SCRIPTS) $(if $(2),$(OUT)/$(2).hash,$(OUT)/synth.hash))
+
+$(OUT)/$(1).odb: $(OUT)/$(1).hash
+	@mkdir -p $(OUT)/logs
+	$$(call PNR_RUN,$(firstword $(3)),$(OUT)/logs/$(1).log) > /dev/null 2>&1 \
+	    || { tail -30 $(OUT)/logs/$(1).log; exit 1; }
+	@grep -h "^$(1) " $(OUT)/reports/$(1).rpt 2>/dev/null || true
+endef
+
+STAGE_floorplan     = $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/pins.tcl \
+                      $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pin_order.txt
+STAGE_scan_swap     = $(FLOW_DIR)/lib/scan_swap.tcl
+STAGE_global_place  = $(FLOW_DIR)/lib/global_place.tcl
+STAGE_scan_stitch   = $(FLOW_DIR)/lib/scan_stitch.tcl $(FLOW_DIR)/lib/scan.tcl
+STAGE_detail_place  = $(FLOW_DIR)/lib/detail_place.tcl
+STAGE_cts           = $(FLOW_DIR)/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_DIR)/lib/scan_reorder.tcl \
+                      $(FLOW_DIR)/lib/scan.tcl
+STAGE_global_route  = $(FLOW_DIR)/lib/global_route.tcl
+STAGE_detail_route  = $(FLOW_DIR)/lib/detail_route.tcl
+STAGE_finish        = $(FLOW_DIR)/lib/finish.tcl $(BLOCK_DIR)/eco.tcl
+
+$(eval $(call layout_stage,1_floorplan,,$(STAGE_floorplan)))
+$(eval $(call layout_stage,2_scan_swap,1_floorplan,$(STAGE_scan_swap)))
+$(eval $(call layout_stage,3_global_place,2_scan_swap,$(STAGE_global_place)))
+$(eval $(call layout_stage,4_scan_stitch,3_global_place,$(STAGE_scan_stitch)))
+$(eval $(call layout_stage,5_detail_place,4_scan_stitch,$(STAGE_detail_place)))
+$(eval $(call layout_stage,6_cts,5_detail_place,$(STAGE_cts)))
+$(eval $(call layout_stage,7_global_route,6_cts,$(STAGE_global_route)))
+$(eval $(call layout_stage,8_detail_route,7_global_route,$(STAGE_detail_route)))
+$(eval $(call layout_stage,9_finish,8_detail_route,$(STAGE_finish)))
+
+floorplan: $(OUT)/1_floorplan.odb
+place:     $(OUT)/5_detail_place.odb $(OUT)/5_detail_place.def
+cts:       $(OUT)/6_cts.odb
+route:     $(OUT)/8_detail_route.odb
+finish:    $(OUT)/9_finish.odb
+
+# finish.tcl writes the final DEF beside its database
+$(OUT)/final.def: $(OUT)/9_finish.odb
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+gds: $(OUT)/final.gds
+
+$(OUT)/final.gds: $(OUT)/final.def $(FLOW_DIR)/lib/gds_merge.py
+	$(call GDS_RUN,$(FLOW_DIR)/lib/gds_merge.py,$(OUT)/logs/gds_merge.log,\
+	    -rd def=$(OUT)/final.def -rd top=$(DESIGN) -rd out=$@ \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
+	    -rd lefs="$(LEF_FILES)" -rd gds="$(GDS_FILES)") || { tail $(OUT)/logs/gds_merge.log; exit 1; }
+	@tail -1 $(OUT)/logs/gds_merge.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Each corner's timing view comes from a session of its own, and from
+# constraints without the port driving cell, which would count into every
+# arc of the model.
+VIEW_SDC     ?= constraints/$(DESIGN).func.sdc
+VIEW_DIR      = $(OUT)/views
+VIEW_CORNERS  = ss tt ff
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN).$(corner).lib) \
+       $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef \
+       $(VIEW_DIR)/$(DESIGN).sdc $(OUT)/final.gds
+
+$(VIEW_DIR)/constraints.stamp: $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)/constraints
+	for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(VIEW_DIR)/constraints/$$(basename $$file); done
+	touch $@
+
+$(VIEW_DIR)/$(DESIGN).%.lib: $(OUT)/9_finish.odb $(VIEW_DIR)/constraints.stamp $(FLOW_DIR)/lib/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/constraints/$(notdir $(VIEW_SDC)) VIEW_DIR=$(VIEW_DIR) \
+	    $(call PNR_RUN,$(FLOW_DIR)/lib/views.tcl,$(OUT)/logs/views_$*.log) > /dev/null \
+	    || { tail -20 $(OUT)/logs/views_$*.log; exit 1; }
+
+# The typical session also writes the abstract, netlist, parasitics and SDC
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef \
+$(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN).tt.lib
+
+# -----------------------------------------------------------------------------
+# Sign-off and CI
+# -----------------------------------------------------------------------------
+# The floorplan check also holds the routed design to the scan and layer targets
+signoff: gds views
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(OUT)/final.def
+	signoff run signoff/$(DESIGN).toml
+
+# Constraints and taps on the placed design, before routing
+signoff-early: $(OUT)/5_detail_place.def
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/5_detail_place.def
+
+# Through detailed placement, then the floorplan check and equivalence
+ci-flow: place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory equivalence
+
+FORCE:
+
+clean:
+	rm -rf $(OUT)
+
+# -----------------------------------------------------------------------------
+# DEF copies and pictures
+# -----------------------------------------------------------------------------
+$(OUT)/%.def: $(OUT)/%.odb $(FLOW_DIR)/lib/write_def.tcl
+	@mkdir -p $(OUT)/logs
+	DEF_SOURCE=$< DEF_TARGET=$@ $(call PNR_RUN,$(FLOW_DIR)/lib/write_def.tcl,$(OUT)/logs/$*.def.log) > /dev/null
+
+images: $(OUT)/images/5_detail_place.placement.png $(OUT)/images/5_detail_place.congestion.png \
+        $(OUT)/images/final.layout.png
+
+# $(OUT)/images/STAGE.MODE.png, MODE one of layout, placement, power, congestion
+$(OUT)/images/%.png: FORCE
+	@mkdir -p $(OUT)/images $(OUT)/logs
+	$(MAKE) --no-print-directory $(OUT)/$(basename $*).def
+	IMAGE_DEF=$(OUT)/$(basename $*).def IMAGE_PNG=$@ IMAGE_MODE=$(subst .,,$(suffix $*)) \
+	    $(call IMAGE_RUN,$(FLOW_DIR)/lib/image.tcl,$(OUT)/logs/$*.image.log) > /dev/null
+
+# A script of one's own in a layout session with the flow's settings
+pnr-script:
+	@mkdir -p $(OUT)/logs
+	$(call PNR_RUN,$(SCRIPT),$(OUT)/logs/script.log)
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan check
+# -----------------------------------------------------------------------------
+# $(call floorplan_check,start_def,placed_def,log)
+floorplan_check = CHECK_START_DEF=$(1) CHECK_PLACED_DEF=$(2) \
+    $(call PNR_RUN,scripts/check_floorplan.tcl,$(3)) > $(3).out 2>&1; status=$$?; \
+    grep -E '^(PASS|FAIL) |passed, ' $(3).out || tail -20 $(3).out; exit $$status
+
+FLOORPLAN_CHECK_DEF ?= $(OUT)/5_detail_place.def
+check-floorplan: $(OUT)/2_scan_swap.def $(FLOORPLAN_CHECK_DEF)
+	@mkdir -p $(OUT)/logs
+	@$(call floorplan_check,$(OUT)/2_scan_swap.def,$(FLOORPLAN_CHECK_DEF),$(OUT)/logs/check_floorplan.log)
+
+# The check must fail on this small case, by its own verdict rather than a
+# crash; the target fails otherwise.
+FLOORPLAN_BAD = tests/cases/floorplan_bad/placed.def
+check-floorplan-bad:
+	@mkdir -p $(OUT)/logs
+	@if ( $(call floorplan_check,$(FLOORPLAN_BAD),$(FLOORPLAN_BAD),$(OUT)/logs/check_floorplan_bad.log) ); then \
+	    echo "the floorplan check passed a bad floorplan"; exit 1; \
+	elif grep -q "passed, [1-9][0-9]* failed" $(OUT)/logs/check_floorplan_bad.log.out; then \
+	    echo "the floorplan check failed on the bad case, as it must"; \
+	else echo "the floorplan check did not finish on the bad case"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Netlists and equivalence
+# -----------------------------------------------------------------------------
+$(OUT)/%.v: $(OUT)/%.odb $(FLOW_DIR)/lib/write_netlist.tcl
+	@mkdir -p $(OUT)/logs
+	NETLIST_SOURCE=$< NETLIST_TARGET=$@ $(call PNR_RUN,$(FLOW_DIR)/lib/write_netlist.tcl,$(OUT)/logs/$*.netlist.log) > /dev/null
+
+# The last netlist of the placement flow against the RTL
+EQUIVALENCE_NETLIST ?= $(OUT)/5_detail_place.v
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(call EQUIVALENCE_RUN,$(realpath $(OUT))/equivalence,$(abspath $(EQUIVALENCE_NETLIST)))

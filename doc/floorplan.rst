@@ -1,0 +1,236 @@
+.. ===========================================================================
+.. floorplan.rst -- derivation of the kahayan_ctu outline and floorplan
+.. ===========================================================================
+
+==========================
+Kahayan-CTU floorplan
+==========================
+
+1 Design
+========
+
+The floorplan follows the data from west to east: the front ends in the west
+strip, the descriptor banks, the check units and stage-2 queues in the
+centre, the page banks, and the back ends in the east strip. Request ports
+enter on the west edge and results leave on the east edge. The AHB-Lite
+port, the clocks, the resets, the test controls and the ``hclk`` scan chain
+use the north edge above the centre. The south edge has no pins.
+
+The outline is set in ``flow/kahayan_ctu/setup.tcl`` and the macro columns
+are placed by ``flow/kahayan_ctu/floorplan.tcl``, which finds the banks by
+master and bank number. The pin order is ``flow/kahayan_ctu/pin_order.txt``.
+
+2 Height
+========
+
+The core height is set first. Two descriptor banks of 84.0 um stand in each
+column, flush with the north and south edges of the core. A halo of 2.0 um
+keeps cells off every macro edge, and the mid channel between the halos must
+be at least 10 um wide. The height is rounded up to whole rows of 0.27 um.
+
+The height is built up as follows.
+
+====================================  ==========
+Item                                  um
+====================================  ==========
+South descriptor bank                 84.00
+Halo above it                         2.00
+Mid channel, least                    10.00
+Halo below the north bank             2.00
+North descriptor bank                 84.00
+Sum                                   182.00
+Core height, 675 rows                 182.25
+====================================  ==========
+
+The north banks are snapped down to the 48 nm pitch of the M4 tracks, so that
+their pins stay on track. That leaves 10.21 um between the halos of the mid
+channel, of which 37 whole rows (9.99 um) hold cells.
+
+3 Width
+=======
+
+3.1 Standard-cell area
+----------------------
+
+The width follows from 46% utilization of the standard cells at placement
+start, after the scan swap and with taps and end caps, over the area that the
+macros and their halos leave free. The synthesized netlist at
+``ORDER_DEPTH`` = 8 has 28,203 cells, of which 10,096 are registers, and
+4,513 um2 of standard cells. The shares of the units come from a build that
+keeps the module boundaries.
+
+The unit areas at placement start and at 46% are listed below.
+
+===================================  =======  ==============  ===========
+Unit                                 Share    At start (um2)  At 46% (um2)
+===================================  =======  ==============  ===========
+Front ends, four ports               25.7%    1,487           3,233
+Check units and stage-2 queues       28.9%    1,672           3,635
+Crossbars                            8.8%     509             1,107
+Page bank logic, eight banks         12.5%    723             1,572
+Back ends, four ports                19.1%    1,105           2,402
+AHB slave and maintenance            4.7%     272             591
+Top level                            0.3%     17              37
+Taps and end caps                    --       181             393
+Sum                                  --       5,967           12,972
+===================================  =======  ==============  ===========
+
+3.2 Width table
+---------------
+
+The zones are listed below from west to east. Each macro column backs onto
+its neighbour, so that every pin edge faces a logic channel. The zone widths
+include the 2.0 um halos on their macro edges.
+
+======================================  ===========  ==========
+Zone                                    Orientation  Width (um)
+======================================  ===========  ==========
+West strip (front ends)                 --           14.00
+D0 and D4 (pins west)                   R0           16.72
+D1 and D5 (pins east)                   MY           16.72
+Descriptor pin channel                  --           8.00
+D2 and D6 (pins west)                   R0           16.72
+D3 and D7 (pins east, to the centre)    MY           16.72
+Centre (check units, stage-2 queues)    --           13.00
+P0 to P2 (pins west, to the centre)     R0           33.25
+P3 to P5 (pins east)                    MY           33.25
+Page pin channel                        --           8.00
+P6 and P7 (pins west)                   R0           33.25
+East strip (back ends)                  --           8.50
+Core width, whole sites                 --           218.16
+======================================  ===========  ==========
+
+The page banks stand in columns of three, three and two. P0 and P3 are flush
+with the north edge, P1 and P4 sit 0.96 um below them, and P2 and P5 are
+flush with the south edge. The gap under P1 and P4 forms one horizontal
+channel of 40.9 um, and the gap between P6 and P7 is 88.7 um tall. The
+0.96 um between stacked banks keeps the router's wires to their end pins
+clear of the neighbouring macro's obstruction.
+
+3.3 Free area
+-------------
+
+The rows left after cutting around the macros and halos give the free area
+below.
+
+=====================================  ============
+Region                                 Rows (um2)
+=====================================  ============
+West strip                             2,205
+Descriptor columns, mid channel        668
+Descriptor pin channel                 759
+Centre                                 1,718
+P0 to P5 columns, horizontal channel   2,442
+Page pin channel                       961
+P6 and P7 column, gap                  2,810
+East strip                             1,349
+Sum                                    12,912
+=====================================  ============
+
+The cells at placement start fill 5,967 um2 of the 12,912 um2, which is
+46.2%. The floorplan check holds this to 46% within one point.
+
+4 Outline
+=========
+
+The chosen outline is given below.
+
+=================================  =====================
+Item                               Value
+=================================  =====================
+Core                               218.16 x 182.25 um
+Core margin                        2.16 um on each side
+Die                                222.48 x 186.57 um
+Aspect, width over height          1.20
+Utilization at placement start     46.2%
+=================================  =====================
+
+The aspect is 1.20 rather than the planned 1.4. The planned outline of about
+253 x 182 um assumed some 50,000 cells, and this netlist has 28,000. The
+height cannot shrink below the two descriptor banks, so 46% fixes the width.
+An outline of 1.4:1 (255 um wide) would start at 30% utilization. The depth
+that would raise the cell count is bounded by the scan chains: at
+``ORDER_DEPTH`` = 16 the netlist holds 17,083 registers, which do not fit in
+eleven ``clk`` chains of at most 1,000 flops.
+
+5 Pins
+======
+
+Pins sit on M4 on the west and east edges and on M5 on the north edge, spread
+evenly over the spans that the pin order file gives. The request ports run
+from ``req0`` at the north to ``req3`` at the south, and the result ports
+follow the same order on the east edge. The ``clk`` scan inputs are
+interleaved with the request ports and the ``clk`` scan outputs with the
+result ports, so that each chain enters and leaves near its own band. The
+north pins span 78 to 118 um, above the centre zone (91.0 to 104.0 um).
+
+6 Power grid
+============
+
+The grid is listed below. M8 and M9 carry the top's mesh, and the block's
+supply pins are its M9 straps.
+
+=======  ==================  =========  ==========  ==========================
+Layer    Use                 Width      Pitch       Notes
+=======  ==================  =========  ==========  ==========================
+M1, M2   Rails               0.018      0.54        Follow the rows
+M5       Straps              0.12       5.4         Pair pitch, VDD and VSS
+M5       Straps over macros  0.12       4.32        A grid of its own
+M6       Straps              0.288      10.8
+M7       Straps              0.544      10.8        Via cut pitch 0.078 to M6
+M8       Mesh                1.6        24.0        1.0 um spacing
+M9       Mesh, supply pins   1.6        24.0        Via cut pitch 0.114 to M8
+=======  ==================  =========  ==========  ==========================
+
+M5 is the only layer that crosses the macros' horizontal M4 supply stripes.
+The macro grid drops the strap nearest a bank's pin edge, so its pair pitch
+of 4.32 um leaves at least three straps of each supply on every 16.72 um
+descriptor bank (four on the banks in R0, three in MY). The floorplan check
+counts them.
+
+7 Scan chains
+=============
+
+Scan flops replace the plain flops after the floorplan, and the chains are
+stitched by location after global placement. Chains 0 to 10 hold the ``clk``
+flops in eleven bands of equal count from north to south, each ordered west
+to east in columns of 6 um. Chain 11 holds the 319 ``hclk`` flops and uses
+the north edge. The two flops of each synchronizer stay adjacent, first
+stage ahead, so that no chain ends on a first stage. The two flops of the
+reset synchronizer are not scanned.
+
+Once the clock tree is built, each chain is regrouped by clock leaf: it
+keeps its flops and its ports, and visits the leaves from west to east.
+Neighbours on one leaf share their whole clock path and meet hold in shift
+without delay cells, which cut the scan inputs that need hold repair from
+about 2,300 to about 220.
+
+8 Placed figures
+================
+
+The figures of the placed and routed trial netlist are listed below. Slack
+is in ps at the corner named, with the scan flops, clock gates, 5% derates
+and clock uncertainty in. Paths through the SRAMs rest on their typical-only
+views and are estimates.
+
+==========================================  ======================
+Figure                                      Value
+==========================================  ======================
+Utilization at placement start              46.2%
+Setup WNS after detailed placement, SS      81.5
+Setup WNS after routing, SS                 109.3
+Hold WNS after routing, FF                  8.5
+Worst placed stage                          P, SRAM read to the
+                                            page bank's parity
+                                            register
+Hold cells after the tree and at global     2,368
+route
+Hold cells in front of SRAM inputs          44, on 37 of 3,216 pins
+Buffers in front of SRAM inputs, all        498
+Registers on port paths, worst off the      15.6
+mean clock arrival, SS
+Global-route overflow                       None
+Router violations                           0
+Cells at the end                            36,077
+Utilization at the end                      50.1%
+==========================================  ======================
