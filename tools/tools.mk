@@ -59,3 +59,8 @@ define EQUIVALENCE_RUN
 	  echo "report_json: report.json"; } > $(1)/job.yaml
 	@cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; exit $$status
 endef
+
+# Project simulations of netlists: the scripts fill in FILELIST and TOP and
+# append their plusargs
+SIM_COMMAND = $(call SIM_RUN,FILELIST,TOP,1) -nospecify --threads 4
+export SIM_COMMAND
