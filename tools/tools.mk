@@ -64,3 +64,9 @@ endef
 # append their plusargs
 SIM_COMMAND = $(call SIM_RUN,FILELIST,TOP,1) -nospecify --threads 4
 export SIM_COMMAND
+
+# Synthesis that keeps every module boundary, for the unit areas of the
+# floorplan. No constraints: the areas are read, not the timing.
+# $(call UNIT_SYNTH_RUN,netlist,log)
+UNIT_SYNTH_RUN = $(GATESYN) --top $(DESIGN) $(addprefix --lib ,$(LIBS_SS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
+                 --hierarchical --same-polarity --threads $(NUM_THREADS) -o $(1) $(RTL_FILES) > $(2) 2>&1
