@@ -48,9 +48,9 @@ set_output_delay {*}$fabric_frame -min    0.0 $ahb_outputs
 # Scan data, 20% of the period of the chain's clock
 # -----------------------------------------------------------------------------
 
-# Chains 0 to 10 hold clk flops, chain 11 the hclk flops.
-set core_chains  {0 1 2 3 4 5 6 7 8 9 10}
-set fabric_chain 11
+# Chains 0 to 18 hold clk flops, chain 19 the hclk flops.
+set core_chains  {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
+set fabric_chain 19
 
 set core_scan_in    [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
 set core_scan_out   [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]

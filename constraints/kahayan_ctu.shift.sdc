@@ -43,10 +43,10 @@ source /opt/signoff/sdc.tcl
 set core_frame   [at_mean_arrival clk]
 set fabric_frame [at_mean_arrival hclk]
 
-# Chains 0 to 10 hold clk flops, chain 11 the hclk flops. The tester drives
+# Chains 0 to 18 hold clk flops, chain 19 the hclk flops. The tester drives
 # rst_n as a clk input because it resets the core directly in this mode.
-set core_chains  {0 1 2 3 4 5 6 7 8 9 10}
-set fabric_chain 11
+set core_chains  {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
+set fabric_chain 19
 
 set core_inputs [get_ports -filter "direction == input" {req* rsp* rst_n}]
 set core_inputs [concat $core_inputs [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]

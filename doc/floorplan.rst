@@ -53,51 +53,55 @@ channel, of which 37 whole rows (9.99 um) hold cells.
 ----------------------
 
 The width follows from 46% utilization of the standard cells at placement
-start, after the scan swap and with taps and end caps, over the area that the
-macros and their halos leave free. The synthesized netlist at
-``ORDER_DEPTH`` = 8 has 28,203 cells, of which 10,096 are registers, and
-4,513 um2 of standard cells. The shares of the units come from a build that
-keeps the module boundaries.
+start, after the scan swap and with taps, over the area that the macros and
+their halos leave free. The synthesized netlist at ``ORDER_DEPTH`` = 16 has
+39,057 cells, of which 17,076 are registers, and 7,103 um2 of standard cells.
+After the scan swap and with 6,646 taps, the cells at placement start take
+9,079 um2. The shares of the units come from a synthesis that keeps the module
+boundaries (``scripts/unit_area.py``), and are applied to the cells at
+placement start.
 
 The unit areas at placement start and at 46% are listed below.
 
-===================================  =======  ==============  ===========
-Unit                                 Share    At start (um2)  At 46% (um2)
-===================================  =======  ==============  ===========
-Front ends, four ports               25.7%    1,487           3,233
-Check units and stage-2 queues       28.9%    1,672           3,635
-Crossbars                            8.8%     509             1,107
-Page bank logic, eight banks         12.5%    723             1,572
-Back ends, four ports                19.1%    1,105           2,402
-AHB slave and maintenance            4.7%     272             591
-Top level                            0.3%     17              37
-Taps and end caps                    --       181             393
-Sum                                  --       5,967           12,972
-===================================  =======  ==============  ===========
+======================================  =======  ==============  ============
+Unit                                    Share    At start (um2)  At 46% (um2)
+======================================  =======  ==============  ============
+Front ends, four ports                  31.1%    2,761           6,002
+Check units and stage-2 queues          28.6%    2,544           5,529
+Crossbars, arbiters and bank wrappers   5.6%     499             1,085
+Page bank logic, eight banks            7.9%     701             1,523
+Back ends, four ports                   23.7%    2,109           4,585
+AHB slave and maintenance               3.0%     263             571
+Top level                               0.1%     10              21
+Taps                                    --       194             421
+Sum                                     --       9,079           19,738
+======================================  =======  ==============  ============
 
 3.2 Width table
 ---------------
 
 The zones are listed below from west to east. Each macro column backs onto
 its neighbour, so that every pin edge faces a logic channel. The zone widths
-include the 2.0 um halos on their macro edges.
+include the 2.0 um halos on their macro edges. The three logic strips take
+the width that the request queues, the stage-2 queues and the ordering
+buffers need, in about the shares of the table above.
 
 ======================================  ===========  ==========
 Zone                                    Orientation  Width (um)
 ======================================  ===========  ==========
-West strip (front ends)                 --           14.00
+West strip (front ends)                 --           27.00
 D0 and D4 (pins west)                   R0           16.72
 D1 and D5 (pins east)                   MY           16.72
 Descriptor pin channel                  --           8.00
 D2 and D6 (pins west)                   R0           16.72
 D3 and D7 (pins east, to the centre)    MY           16.72
-Centre (check units, stage-2 queues)    --           13.00
+Centre (check units, stage-2 queues)    --           30.00
 P0 to P2 (pins west, to the centre)     R0           33.25
 P3 to P5 (pins east)                    MY           33.25
 Page pin channel                        --           8.00
 P6 and P7 (pins west)                   R0           33.25
-East strip (back ends)                  --           8.50
-Core width, whole sites                 --           218.16
+East strip (back ends)                  --           16.50
+Core width, whole sites                 --           256.18
 ======================================  ===========  ==========
 
 The page banks stand in columns of three, three and two. P0 and P3 are flush
@@ -111,24 +115,27 @@ clear of the neighbouring macro's obstruction.
 -------------
 
 The rows left after cutting around the macros and halos give the free area
-below.
+below (``scripts/free_area.tcl`` on the database after the scan swap).
 
 =====================================  ============
 Region                                 Rows (um2)
 =====================================  ============
-West strip                             2,205
+West strip                             4,567
 Descriptor columns, mid channel        668
 Descriptor pin channel                 759
-Centre                                 1,718
+Centre                                 4,818
 P0 to P5 columns, horizontal channel   2,442
-Page pin channel                       961
+Page pin channel                       963
 P6 and P7 column, gap                  2,810
-East strip                             1,349
-Sum                                    12,912
+East strip                             2,813
+Sum                                    19,840
 =====================================  ============
 
-The cells at placement start fill 5,967 um2 of the 12,912 um2, which is
-46.2%. The floorplan check holds this to 46% within one point.
+The cells at placement start fill 9,079 um2 of the 19,840 um2, which is
+45.8%. The floorplan check holds this to 46% within one point. The front ends
+need more than the west strip gives at 46%, and their request queues spread
+into the descriptor channels. The check units spread from the centre into
+the horizontal channel, and the back ends use the gap between P6 and P7.
 
 4 Outline
 =========
@@ -138,20 +145,12 @@ The chosen outline is given below.
 =================================  =====================
 Item                               Value
 =================================  =====================
-Core                               218.16 x 182.25 um
+Core                               256.18 x 182.25 um
 Core margin                        2.16 um on each side
-Die                                222.48 x 186.57 um
-Aspect, width over height          1.20
-Utilization at placement start     46.2%
+Die                                260.50 x 186.57 um
+Aspect, width over height          1.41
+Utilization at placement start     45.8%
 =================================  =====================
-
-The aspect is 1.20 rather than the planned 1.4. The planned outline of about
-253 x 182 um assumed some 50,000 cells, and this netlist has 28,000. The
-height cannot shrink below the two descriptor banks, so 46% fixes the width.
-An outline of 1.4:1 (255 um wide) would start at 30% utilization. The depth
-that would raise the cell count is bounded by the scan chains: at
-``ORDER_DEPTH`` = 16 the netlist holds 17,083 registers, which do not fit in
-eleven ``clk`` chains of at most 1,000 flops.
 
 5 Pins
 ======
@@ -162,7 +161,7 @@ from ``req0`` at the north to ``req3`` at the south, and the result ports
 follow the same order on the east edge. The ``clk`` scan inputs are
 interleaved with the request ports and the ``clk`` scan outputs with the
 result ports, so that each chain enters and leaves near its own band. The
-north pins span 78 to 118 um, above the centre zone (91.0 to 104.0 um).
+north pins span 99 to 139 um, above the centre zone (104.0 to 134.0 um).
 
 6 Power grid
 ============
@@ -192,18 +191,19 @@ counts them.
 =============
 
 Scan flops replace the plain flops after the floorplan, and the chains are
-stitched by location after global placement. Chains 0 to 10 hold the ``clk``
-flops in eleven bands of equal count from north to south, each ordered west
-to east in columns of 6 um. Chain 11 holds the 319 ``hclk`` flops and uses
-the north edge. The two flops of each synchronizer stay adjacent, first
+stitched by location after global placement. Chains 0 to 18 hold the 16,755
+``clk`` flops in nineteen bands of equal count (882 flops, 879 in the last)
+from north to south, each ordered west to east in columns of 6 um. Chain 19
+holds the 319 ``hclk`` flops and uses the north edge. Twenty chains keep every
+chain below 1,000 flops with about 10% to spare. The two flops of each synchronizer stay adjacent, first
 stage ahead, so that no chain ends on a first stage. The two flops of the
 reset synchronizer are not scanned.
 
 Once the clock tree is built, each chain is regrouped by clock leaf: it
 keeps its flops and its ports, and visits the leaves from west to east.
 Neighbours on one leaf share their whole clock path and meet hold in shift
-without delay cells, which cut the scan inputs that need hold repair from
-about 2,300 to about 220.
+without delay cells. In the trial at ``ORDER_DEPTH`` = 8 (run 06) this cut
+the scan inputs that need hold repair from about 2,300 to about 220.
 
 8 Placed figures
 ================

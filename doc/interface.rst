@@ -82,8 +82,8 @@ Port                   Dir   Width  Description
 ``hclk``               in    1      Fabric clock, 2.5 ns
 ``scan_en``            in    1      Scan shift enable
 ``test_mode``          in    1      Test mode, reset taken from ``rst_n``
-``scan_in``            in    12     Scan chain inputs
-``scan_out``           out   12     Scan chain outputs, low until stitched
+``scan_in``            in    20     Scan chain inputs
+``scan_out``           out   20     Scan chain outputs, low until stitched
 =====================  ====  =====  ==========================================
 
 2 Registers
@@ -176,8 +176,10 @@ cycle.
 
 After ``rst_n`` is released the core initializes for 256 cycles, and then
 ``req<p>_ready`` rises on every port. A request is accepted in the first cycle
-that ``req<p>_ready`` is high. During a core reset ``rsp<p>_valid`` is low and
-results in flight are dropped. The AHB slave is unaffected except that
+that ``req<p>_ready`` is high. ``req<p>_ready`` falls as soon as ``rst_n`` is
+asserted. ``rsp<p>_valid`` is low from the second ``clk`` edge after ``rst_n``
+is asserted until the core reset ends, and its value at the first two edges is
+not defined. Results in flight are dropped. The AHB slave is unaffected except that
 ``STATUS`` shows core ready clear and commits get ERROR.
 
 After ``ahb_hresetn`` is released the slave accepts a transfer in the first

@@ -38,8 +38,8 @@ Modes                              ``func``, ``shift``
 Request ports, p = 0 to 3          ``req<p>_*``, west edge
 Result ports, p = 0 to 3           ``rsp<p>_*``, east edge
 Maintenance port                   ``ahb_*``, north edge
-Test ports                         ``scan_en``, ``test_mode``, ``scan_in[11:0]``,
-                                   ``scan_out[11:0]``
+Test ports                         ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
+                                   ``scan_out[19:0]``
 Descriptor banks D0 to D7          ``fakeram_256x128``
 Page-cache banks P0 to P7          ``fakeram7_64x256``
 =================================  =============================================
@@ -273,10 +273,19 @@ After the core reset is released, the core writes every row of all 16 banks
 in 256 cycles (page banks take row ``n mod 64``). The write data of every bank
 is forced to zero while the initialization level is set, so that each row
 reads as invalid with correct parity whatever the staging words hold. The
-level rises one cycle after the core reset asserts and falls one cycle after
-the last initialization write. In both cycles no bank is written, so the hold
-check from the level to the write data pins is cut. A testbench assertion
-checks that no bank write is sampled at an edge where the level changes.
+level rises in the first cycle of the core reset in which no bank write
+enable is set, and falls one cycle after the last initialization write. A
+commit write that has started when the core reset asserts therefore finishes
+with its own data before the level rises, and the commit, whose request is
+still high, is written again after the initialization. At both changes of the
+level no bank is written, so the hold check from the level to the write data
+pins is cut. An RTL assertion checks that no bank write is sampled at an edge
+where the level changes, and every bench run carries it.
+
+The commit model of the maintenance crossing found the write at the reset
+edge (Kahayan-CTU protocol models, section 4.1). The model drops such a write rather
+than finishing it. Both forms keep the row intact, and the RTL's form is
+checked by the assertion above in simulation, not by the model.
 
 5.4 Resets
 ----------
@@ -293,7 +302,12 @@ through two flops.
 
 A core reset alone empties every queue and pipeline, drops results in flight
 without delivering them, holds ``req<p>_ready`` and ``rsp<p>_valid`` low, and
-restarts the initialization. A commit whose request is still high when the
+restarts the initialization. ``req<p>_ready`` falls with the ``rst_n`` pin.
+The retiming flop takes the asserted reset at the first ``clk`` edge after
+``rst_n`` falls, and the core's flops reset at the second, so
+``rsp<p>_valid`` is low from the second edge on. A receiver ignores
+``rsp<p>_valid`` at the first two edges of a core reset, as it does for any
+block that resets synchronously. A commit whose request is still high when the
 core leaves reset is performed after the initialization.
 
 ``ahb_hresetn`` is a synchronous input of ``hclk`` timed with the AHB budget,
@@ -313,8 +327,8 @@ reset with a commit in flight is outside this guarantee.
 =======================
 
 Scan is full scan with ``SDFH*`` cells, swapped in after the floorplan and
-stitched by location after a first global placement. Chains 0 to 10 hold
-``clk`` flops, enter on the west edge and leave on the east edge. Chain 11
+stitched by location after a first global placement. Chains 0 to 18 hold
+``clk`` flops, enter on the west edge and leave on the east edge. Chain 19
 holds the ``hclk`` flops and uses the north edge. Each chain holds at most
 1,000 flops. The two flops of each synchronizer sit next to each other in
 their chain, and no chain ends on a first stage. The reset synchronizer's
@@ -338,23 +352,24 @@ return and arbitration, and gives the sustained rate on uniformly random
 indexes and offsets for each depth. Its figures (bench run ``model``) are
 listed below with the cell count of a synthesis at each depth.
 
-=====  ==================  ==============  =======================
-Depth  Sustained per cycle  Ceiling (x/11)  Cells after synthesis
-=====  ==================  ==============  =======================
-6      2.103               2.182           --
-7      2.410               2.545           --
-8      2.677               2.909           28,197
-12     3.149               4.364           33,650
-16     3.206               5.818           39,078
-=====  ==================  ==============  =======================
+=====  ===================  ==============  =====================  ==================
+Depth  Sustained per cycle  Ceiling (x/11)  Cells after synthesis  Cell area (um2)
+=====  ===================  ==============  =====================  ==================
+6      2.103                2.182           --                     --
+7      2.410                2.545           --                     --
+8      2.677                2.909           28,083                 4,511
+12     3.149                4.364           33,725                 5,802
+16     3.206                5.818           39,057                 7,103
+=====  ===================  ==============  =====================  ==================
 
 The smallest depth that reaches 2.625 translations per cycle (2.5 with 5%
 margin) is 8. Among the depths from 8 to 16, the one nearest 50,000 cells is
-16, whose synthesis gives 39,078 cells and whose placed design, with scan,
-hold buffers, taps and repair, comes closest to the planned size. So
-``ORDER_DEPTH`` is 16. Each further four entries per port add about 5,500
-cells, and the sustained rate is within 1% of its limit from depth 14 on,
-because bank conflicts and not slots then bind.
+16. Its synthesis gives 39,057 cells, and its routed design, with scan, the
+clock trees, hold and port buffers and taps, has 49,860. So ``ORDER_DEPTH`` is
+16. Each further four entries per port add about 5,500 cells, and the
+sustained rate is within 1% of its limit from depth 14 on, because bank
+conflicts and not slots then bind. The bench's workload run measures 3.219
+translations per cycle at depth 16.
 
 8 Floorplan
 ===========

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module kahayan_ctu #(
-  parameter int ORDER_DEPTH = 8
+  parameter int ORDER_DEPTH = 16
 ) (
   // Clocks, resets and test
   input  logic        clk,
@@ -14,9 +14,9 @@ module kahayan_ctu #(
   input  logic        test_mode,
   // Scan data joins the chains when they are stitched after placement
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0] scan_in,
+  input  logic [19:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [11:0] scan_out,
+  output logic [19:0] scan_out,
 
   // Request port 0
   input  logic        req0_valid,

@@ -99,20 +99,56 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # -----------------------------------------------------------------------------
 
 # The top's bumps are taken at twice the M9 strap pitch, in rows 48 um apart
-# that alternate between the two nets. Each point lies on the centre line of
-# one of the block's M9 straps, west of the east strip, so that the outline
-# may still narrow.
+# that alternate between the two nets, over the whole outline. Each bump's pad
+# is 16 um across and lands on the centre line of one of the block's M9
+# straps, so it feeds the strap at five points 4 um apart under the pad.
 [power]
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
 [power.sources]
-VDD = [["M9",   8.16,  26.0], ["M9",  56.16,  26.0], ["M9", 104.16,  26.0], ["M9", 152.16,  26.0], ["M9", 200.16,  26.0],
-       ["M9",   8.16,  74.0], ["M9",  56.16,  74.0], ["M9", 104.16,  74.0], ["M9", 152.16,  74.0], ["M9", 200.16,  74.0],
-       ["M9",   8.16, 122.0], ["M9",  56.16, 122.0], ["M9", 104.16, 122.0], ["M9", 152.16, 122.0], ["M9", 200.16, 122.0],
-       ["M9",   8.16, 170.0], ["M9",  56.16, 170.0], ["M9", 104.16, 170.0], ["M9", 152.16, 170.0], ["M9", 200.16, 170.0]]
-VSS = [["M9",  30.16,  26.0], ["M9",  78.16,  26.0], ["M9", 126.16,  26.0], ["M9", 174.16,  26.0],
-       ["M9",  30.16,  74.0], ["M9",  78.16,  74.0], ["M9", 126.16,  74.0], ["M9", 174.16,  74.0],
-       ["M9",  30.16, 122.0], ["M9",  78.16, 122.0], ["M9", 126.16, 122.0], ["M9", 174.16, 122.0],
-       ["M9",  30.16, 170.0], ["M9",  78.16, 170.0], ["M9", 126.16, 170.0], ["M9", 174.16, 170.0]]
+VDD = [["M9",   8.16,  18.0], ["M9",   8.16,  22.0], ["M9",   8.16,  26.0], ["M9",   8.16,  30.0], ["M9",   8.16,  34.0],
+       ["M9",  56.16,  18.0], ["M9",  56.16,  22.0], ["M9",  56.16,  26.0], ["M9",  56.16,  30.0], ["M9",  56.16,  34.0],
+       ["M9", 104.16,  18.0], ["M9", 104.16,  22.0], ["M9", 104.16,  26.0], ["M9", 104.16,  30.0], ["M9", 104.16,  34.0],
+       ["M9", 152.16,  18.0], ["M9", 152.16,  22.0], ["M9", 152.16,  26.0], ["M9", 152.16,  30.0], ["M9", 152.16,  34.0],
+       ["M9", 200.16,  18.0], ["M9", 200.16,  22.0], ["M9", 200.16,  26.0], ["M9", 200.16,  30.0], ["M9", 200.16,  34.0],
+       ["M9", 248.16,  18.0], ["M9", 248.16,  22.0], ["M9", 248.16,  26.0], ["M9", 248.16,  30.0], ["M9", 248.16,  34.0],
+       ["M9",   8.16,  66.0], ["M9",   8.16,  70.0], ["M9",   8.16,  74.0], ["M9",   8.16,  78.0], ["M9",   8.16,  82.0],
+       ["M9",  56.16,  66.0], ["M9",  56.16,  70.0], ["M9",  56.16,  74.0], ["M9",  56.16,  78.0], ["M9",  56.16,  82.0],
+       ["M9", 104.16,  66.0], ["M9", 104.16,  70.0], ["M9", 104.16,  74.0], ["M9", 104.16,  78.0], ["M9", 104.16,  82.0],
+       ["M9", 152.16,  66.0], ["M9", 152.16,  70.0], ["M9", 152.16,  74.0], ["M9", 152.16,  78.0], ["M9", 152.16,  82.0],
+       ["M9", 200.16,  66.0], ["M9", 200.16,  70.0], ["M9", 200.16,  74.0], ["M9", 200.16,  78.0], ["M9", 200.16,  82.0],
+       ["M9", 248.16,  66.0], ["M9", 248.16,  70.0], ["M9", 248.16,  74.0], ["M9", 248.16,  78.0], ["M9", 248.16,  82.0],
+       ["M9",   8.16, 114.0], ["M9",   8.16, 118.0], ["M9",   8.16, 122.0], ["M9",   8.16, 126.0], ["M9",   8.16, 130.0],
+       ["M9",  56.16, 114.0], ["M9",  56.16, 118.0], ["M9",  56.16, 122.0], ["M9",  56.16, 126.0], ["M9",  56.16, 130.0],
+       ["M9", 104.16, 114.0], ["M9", 104.16, 118.0], ["M9", 104.16, 122.0], ["M9", 104.16, 126.0], ["M9", 104.16, 130.0],
+       ["M9", 152.16, 114.0], ["M9", 152.16, 118.0], ["M9", 152.16, 122.0], ["M9", 152.16, 126.0], ["M9", 152.16, 130.0],
+       ["M9", 200.16, 114.0], ["M9", 200.16, 118.0], ["M9", 200.16, 122.0], ["M9", 200.16, 126.0], ["M9", 200.16, 130.0],
+       ["M9", 248.16, 114.0], ["M9", 248.16, 118.0], ["M9", 248.16, 122.0], ["M9", 248.16, 126.0], ["M9", 248.16, 130.0],
+       ["M9",   8.16, 162.0], ["M9",   8.16, 166.0], ["M9",   8.16, 170.0], ["M9",   8.16, 174.0], ["M9",   8.16, 178.0],
+       ["M9",  56.16, 162.0], ["M9",  56.16, 166.0], ["M9",  56.16, 170.0], ["M9",  56.16, 174.0], ["M9",  56.16, 178.0],
+       ["M9", 104.16, 162.0], ["M9", 104.16, 166.0], ["M9", 104.16, 170.0], ["M9", 104.16, 174.0], ["M9", 104.16, 178.0],
+       ["M9", 152.16, 162.0], ["M9", 152.16, 166.0], ["M9", 152.16, 170.0], ["M9", 152.16, 174.0], ["M9", 152.16, 178.0],
+       ["M9", 200.16, 162.0], ["M9", 200.16, 166.0], ["M9", 200.16, 170.0], ["M9", 200.16, 174.0], ["M9", 200.16, 178.0],
+       ["M9", 248.16, 162.0], ["M9", 248.16, 166.0], ["M9", 248.16, 170.0], ["M9", 248.16, 174.0], ["M9", 248.16, 178.0]]
+VSS = [["M9",  30.16,  18.0], ["M9",  30.16,  22.0], ["M9",  30.16,  26.0], ["M9",  30.16,  30.0], ["M9",  30.16,  34.0],
+       ["M9",  78.16,  18.0], ["M9",  78.16,  22.0], ["M9",  78.16,  26.0], ["M9",  78.16,  30.0], ["M9",  78.16,  34.0],
+       ["M9", 126.16,  18.0], ["M9", 126.16,  22.0], ["M9", 126.16,  26.0], ["M9", 126.16,  30.0], ["M9", 126.16,  34.0],
+       ["M9", 174.16,  18.0], ["M9", 174.16,  22.0], ["M9", 174.16,  26.0], ["M9", 174.16,  30.0], ["M9", 174.16,  34.0],
+       ["M9", 222.16,  18.0], ["M9", 222.16,  22.0], ["M9", 222.16,  26.0], ["M9", 222.16,  30.0], ["M9", 222.16,  34.0],
+       ["M9",  30.16,  66.0], ["M9",  30.16,  70.0], ["M9",  30.16,  74.0], ["M9",  30.16,  78.0], ["M9",  30.16,  82.0],
+       ["M9",  78.16,  66.0], ["M9",  78.16,  70.0], ["M9",  78.16,  74.0], ["M9",  78.16,  78.0], ["M9",  78.16,  82.0],
+       ["M9", 126.16,  66.0], ["M9", 126.16,  70.0], ["M9", 126.16,  74.0], ["M9", 126.16,  78.0], ["M9", 126.16,  82.0],
+       ["M9", 174.16,  66.0], ["M9", 174.16,  70.0], ["M9", 174.16,  74.0], ["M9", 174.16,  78.0], ["M9", 174.16,  82.0],
+       ["M9", 222.16,  66.0], ["M9", 222.16,  70.0], ["M9", 222.16,  74.0], ["M9", 222.16,  78.0], ["M9", 222.16,  82.0],
+       ["M9",  30.16, 114.0], ["M9",  30.16, 118.0], ["M9",  30.16, 122.0], ["M9",  30.16, 126.0], ["M9",  30.16, 130.0],
+       ["M9",  78.16, 114.0], ["M9",  78.16, 118.0], ["M9",  78.16, 122.0], ["M9",  78.16, 126.0], ["M9",  78.16, 130.0],
+       ["M9", 126.16, 114.0], ["M9", 126.16, 118.0], ["M9", 126.16, 122.0], ["M9", 126.16, 126.0], ["M9", 126.16, 130.0],
+       ["M9", 174.16, 114.0], ["M9", 174.16, 118.0], ["M9", 174.16, 122.0], ["M9", 174.16, 126.0], ["M9", 174.16, 130.0],
+       ["M9", 222.16, 114.0], ["M9", 222.16, 118.0], ["M9", 222.16, 122.0], ["M9", 222.16, 126.0], ["M9", 222.16, 130.0],
+       ["M9",  30.16, 162.0], ["M9",  30.16, 166.0], ["M9",  30.16, 170.0], ["M9",  30.16, 174.0], ["M9",  30.16, 178.0],
+       ["M9",  78.16, 162.0], ["M9",  78.16, 166.0], ["M9",  78.16, 170.0], ["M9",  78.16, 174.0], ["M9",  78.16, 178.0],
+       ["M9", 126.16, 162.0], ["M9", 126.16, 166.0], ["M9", 126.16, 170.0], ["M9", 126.16, 174.0], ["M9", 126.16, 178.0],
+       ["M9", 174.16, 162.0], ["M9", 174.16, 166.0], ["M9", 174.16, 170.0], ["M9", 174.16, 174.0], ["M9", 174.16, 178.0],
+       ["M9", 222.16, 162.0], ["M9", 222.16, 166.0], ["M9", 222.16, 170.0], ["M9", 222.16, 174.0], ["M9", 222.16, 178.0]]

@@ -36,11 +36,11 @@ set macro_halo       2.0
 set page_stack_gap   0.96
 
 # Zone widths from west to east, in um
-set zone_west        14.0
+set zone_west        27.0
 set zone_desc_pins    8.0
-set zone_centre      13.0
+set zone_centre      30.0
 set zone_page_pins    8.0
-set zone_east         8.5
+set zone_east        16.5
 
 set desc_master      fakeram_256x128
 set page_master      fakeram7_64x256
@@ -60,9 +60,9 @@ set place_seed       1
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-set scan_clk_chains      11
+set scan_clk_chains      19
 set scan_max_length      1000
-set scan_hclk_chain      11
+set scan_hclk_chain      19
 set scan_swap_map {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
