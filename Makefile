@@ -20,7 +20,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds views signoff signoff-early ci-flow \
-        check-floorplan check-floorplan-bad equivalence images pnr-script clean FORCE
+        check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report scan-sim scan-sim-bad clean FORCE
 
 all: gds views
 
@@ -153,7 +153,9 @@ $(OUT)/final.def: $(OUT)/9_finish.odb
 # -----------------------------------------------------------------------------
 gds: $(OUT)/final.gds
 
-$(OUT)/final.gds: $(OUT)/final.def $(FLOW_DIR)/lib/gds_merge.py
+# The finish stage writes final.def; the GDS follows the stage's database,
+# since make reads the DEF's date before the stage has run.
+$(OUT)/final.gds: $(OUT)/9_finish.odb $(FLOW_DIR)/lib/gds_merge.py
 	$(call GDS_RUN,$(FLOW_DIR)/lib/gds_merge.py,$(OUT)/logs/gds_merge.log,\
 	    -rd def=$(OUT)/final.def -rd top=$(DESIGN) -rd out=$@ \
 	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
@@ -187,6 +189,53 @@ $(VIEW_DIR)/$(DESIGN).%.lib: $(OUT)/9_finish.odb $(VIEW_DIR)/constraints.stamp $
 # The typical session also writes the abstract, netlist, parasitics and SDC
 $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef \
 $(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN).tt.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan figures
+# -----------------------------------------------------------------------------
+# Standard-cell area per unit, from a synthesis that keeps module boundaries,
+# and the free row area per floorplan zone after the scan swap
+floorplan-figures: $(OUT)/unit_area/netlist.v $(OUT)/2_scan_swap.odb
+	python3 scripts/unit_area.py $(OUT)/unit_area/netlist.v $(DESIGN) $(LIBS_SS)
+	@$(call PNR_RUN,scripts/free_area.tcl,$(OUT)/logs/free_area.log) | grep '^free'
+
+$(OUT)/unit_area/netlist.v: $(OUT)/synth.hash
+	@mkdir -p $(dir $@)
+	$(call UNIT_SYNTH_RUN,$@,$(OUT)/unit_area/synth.log) || { tail -20 $(OUT)/unit_area/synth.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+# Insertion delay and skew of each clock on the routed design, one session a
+# corner
+CLOCK_CORNERS = ss tt ff
+
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(OUT)/reports/clock_$(corner).rpt)
+	@cat $^
+
+$(OUT)/reports/clock_%.rpt: $(OUT)/9_finish.odb $(FLOW_DIR)/lib/clock_report.tcl
+	CLOCK_CORNER=$* $(call PNR_RUN,$(FLOW_DIR)/lib/clock_report.tcl,$(OUT)/logs/clock_$*.log) > /dev/null \
+	    || { tail -20 $(OUT)/logs/clock_$*.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+SCAN_NETLIST ?= $(VIEW_DIR)/$(DESIGN).v
+SCAN_REPORT  ?= $(OUT)/reports/scan_chains.rpt
+SCAN_CUT     ?= 7
+scan_shift    = python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT)
+
+scan-sim: $(SCAN_NETLIST)
+	@$(scan_shift) --out $(OUT)/scan
+
+# A copy of the netlist with one chain cut must fail by its own verdict on
+# that chain; the target fails otherwise.
+scan-sim-bad: $(SCAN_NETLIST)
+	@if $(scan_shift) --out $(OUT)/scan_bad --break $(SCAN_CUT); then \
+	    echo "the scan shift passed a cut chain"; exit 1; \
+	elif grep -qE '^ *$(SCAN_CUT) .*FAIL$$' $(OUT)/scan_bad/sim.log; then \
+	    echo "the scan shift failed on the cut chain, as it must"; \
+	else echo "the scan shift did not finish on the cut chain"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Sign-off and CI
