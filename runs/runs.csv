@@ -1,0 +1,22 @@
+run,stage,wns_ss_ps,tns_ss_ps,hold_ps,overflow,drc,cell_area_um2,utilization,commit
+run-01-outline,scan_swap,-,-,-,-,-,5967.4,0.329,8fd53d5+
+run-01-outline,scan_swap,-,-,-,-,-,5964.3,0.460,8fd53d5+
+run-02-hold-cells,cts,40.2,0.0,5.1,-,-,-,-,8fd53d5+
+run-02-hold-cells,cts,66.5,0.0,5.1,-,-,-,-,8fd53d5+
+run-03-route-drc,detail_route,60.2,0.0,6.0,0,22,-,-,8fd53d5+
+run-03-route-drc,detail_route,78.8,0.0,-5.6,0,0,-,-,8fd53d5+
+run-04-sram-clock,cts,89.7,0.0,5.0,-,-,-,-,8fd53d5+
+run-05-trial-netlist,detail_place,87.2,0.0,-5.1,-,-,5987.3,0.464,8fd53d5+
+run-05-trial-netlist,global_route,67.0,0.0,6.3,0,-,-,-,8fd53d5+
+run-05-trial-netlist,finish,92.4,0.0,6.6,0,0,6718.8,0.520,8fd53d5+
+run-06-scan-regroup,detail_place,46.7,0.0,-5.4,-,-,5967.1,0.462,8fd53d5+
+run-06-scan-regroup,cts,71.6,0.0,6.8,-,-,-,-,8fd53d5+
+run-06-scan-regroup,global_route,46.3,0.0,6.0,0,-,-,-,8fd53d5+
+run-06-scan-regroup,finish,76.3,0.0,4.4,0,0,6413.7,0.497,8fd53d5+
+run-07-signoff-checks,detail_place,81.5,0.0,-1.0,-,-,5967.2,0.462,8fd53d5+
+run-07-signoff-checks,finish,109.3,0.0,8.5,0,0,6462.2,0.501,8fd53d5+
+run-08-decks,finish,109.3,0.0,8.5,0,0,6462.2,0.501,8fd53d5+
+run-09-depth-16,detail_place,127.0,0.0,6.8,-,-,-,0.458,020caba
+run-09-depth-16,global_route,90.6,0.0,8.1,0,-,-,-,020caba
+run-09-depth-16,finish,99.7,0.0,8.0,0,0,9962.5,0.502,020caba
+run-10-first-signoff,finish,43.5,0.0,5.9,0,0,9944.6,0.501,b135977+
