@@ -20,7 +20,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds views signoff signoff-early ci-flow \
-        check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report scan-sim scan-sim-bad clean FORCE
+        check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report scan-sim scan-sim-bad xcheck xcheck-bad clean FORCE
 
 all: gds views
 
@@ -238,12 +238,32 @@ scan-sim-bad: $(SCAN_NETLIST)
 	else echo "the scan shift did not finish on the cut chain"; exit 1; fi
 
 # -----------------------------------------------------------------------------
+# Four-state reset check
+# -----------------------------------------------------------------------------
+XCHECK_NETLIST ?= $(VIEW_DIR)/$(DESIGN).v
+
+xcheck: $(XCHECK_NETLIST)
+	@python3 scripts/xcheck.py --out $(OUT)/xcheck --netlist $(XCHECK_NETLIST)
+
+# The RTL copy without the rsp_valid reset must fail by the check's own
+# verdict; the target fails otherwise.
+xcheck-bad:
+	@if python3 scripts/xcheck.py --out $(OUT)/xcheck_bad --bad; then \
+	    echo "the four-state check passed the RTL without the rsp_valid reset"; exit 1; \
+	elif grep -q '^XCHECK FAIL' $(OUT)/xcheck_bad/bad_rtl.log; then \
+	    echo "the four-state check failed on the missing rsp_valid reset, as it must"; \
+	else echo "the four-state check did not finish on the bad RTL"; exit 1; fi
+
+# -----------------------------------------------------------------------------
 # Sign-off and CI
 # -----------------------------------------------------------------------------
 # The floorplan check also holds the routed design to the scan and layer targets
 signoff: gds views
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(OUT)/final.def
-	signoff run signoff/$(DESIGN).toml
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory clock-report
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --record
 
 # Constraints and taps on the placed design, before routing
 signoff-early: $(OUT)/5_detail_place.def

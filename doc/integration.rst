@@ -67,9 +67,10 @@ contends (bench run ``latency``, per-bank table).
 4 Resets and power
 ==================
 
-``rst_n`` may be asserted at any time with or without ``clk``. Request ports
-drop ready at once, and result ports hold ``rsp<p>_valid`` low from the second
-``clk`` edge of the reset on. ``ahb_hresetn`` is synchronous to ``hclk``. The
+``rst_n`` may be asserted at any time with or without ``clk``. The request
+and result ports hold ``req<p>_ready`` and ``rsp<p>_valid`` low from the
+second ``clk`` edge of the reset on, and the DMA engines and the memory
+fabric must ignore both at the first two edges. ``ahb_hresetn`` is synchronous to ``hclk``. The
 reset behaviour of each domain alone is given in the specification, section
 5.4.
 

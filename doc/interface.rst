@@ -176,10 +176,11 @@ cycle.
 
 After ``rst_n`` is released the core initializes for 256 cycles, and then
 ``req<p>_ready`` rises on every port. A request is accepted in the first cycle
-that ``req<p>_ready`` is high. ``req<p>_ready`` falls as soon as ``rst_n`` is
-asserted. ``rsp<p>_valid`` is low from the second ``clk`` edge after ``rst_n``
-is asserted until the core reset ends, and its value at the first two edges is
-not defined. Results in flight are dropped. The AHB slave is unaffected except that
+that ``req<p>_ready`` is high. ``req<p>_ready`` and ``rsp<p>_valid`` are low
+from the second ``clk`` edge after ``rst_n`` is asserted until the core reset
+ends, and their values at the first two edges are not defined. A request
+taken at those edges is dropped without a result, as are the results in
+flight. The AHB slave is unaffected except that
 ``STATUS`` shows core ready clear and commits get ERROR.
 
 After ``ahb_hresetn`` is released the slave accepts a transfer in the first

@@ -302,12 +302,13 @@ through two flops.
 
 A core reset alone empties every queue and pipeline, drops results in flight
 without delivering them, holds ``req<p>_ready`` and ``rsp<p>_valid`` low, and
-restarts the initialization. ``req<p>_ready`` falls with the ``rst_n`` pin.
-The retiming flop takes the asserted reset at the first ``clk`` edge after
-``rst_n`` falls, and the core's flops reset at the second, so
-``rsp<p>_valid`` is low from the second edge on. A receiver ignores
-``rsp<p>_valid`` at the first two edges of a core reset, as it does for any
-block that resets synchronously. A commit whose request is still high when the
+restarts the initialization. The retiming flop takes the asserted reset at
+the first ``clk`` edge after ``rst_n`` falls, and the core's flops reset at
+the second, so ``req<p>_ready`` and ``rsp<p>_valid`` are low from the second
+edge on. The requesters and the receiver ignore both at the first two edges
+of a core reset, as they do for any block that resets synchronously, and a
+request taken there is dropped. Only core ready in ``STATUS`` falls with the
+``rst_n`` pin itself. A commit whose request is still high when the
 core leaves reset is performed after the initialization.
 
 ``ahb_hresetn`` is a synchronous input of ``hclk`` timed with the AHB budget,
