@@ -52,12 +52,12 @@ with these figures in its balance.
 =======  =======  ==================  ================  ==========
 Clock    Corner   Insertion min (ps)  Insertion max     Skew (ps)
 =======  =======  ==================  ================  ==========
-clk      SS       298.8               332.8             34.0
-clk      TT       218.8               248.0             29.2
-clk      FF       172.1               200.1             28.0
-hclk     SS       141.5               145.1             3.5
-hclk     TT       100.7               104.4             3.7
-hclk     FF       77.9                82.0              4.1
+clk      SS       281.2               331.3             50.1
+clk      TT       208.3               245.2             36.9
+clk      FF       167.4               196.8             29.3
+hclk     SS       118.9               120.7             1.9
+hclk     TT       83.8                86.7              3.0
+hclk     FF       64.7                68.6              3.9
 =======  =======  ==================  ================  ==========
 
 A request accepted at a request port returns its result 8 ``clk`` cycles
