@@ -8,6 +8,7 @@ BUILD            ?= build
 OUT              ?= $(BUILD)/$(DESIGN)
 FLOW_DIR         ?= flow
 BLOCK_DIR        ?= $(FLOW_DIR)/$(DESIGN)
+FLOW_HOME        ?= /opt/orfs/flow
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC         ?= constraints/$(DESIGN).flow.sdc
