@@ -1,0 +1,121 @@
+.. ===========================================================================
+.. design_review.rst -- review findings and the tests that cover them
+.. ===========================================================================
+
+=============================
+Kahayan-CTU design review
+=============================
+
+1 Findings
+==========
+
+The architecture plan was reviewed before any RTL, and a second reading of the
+plan followed. Each finding below has its failing case, its severity, the fix
+in the specification or the reason for none, and the test or run that covers
+it. The state column gives the result of the named test on the design as it
+stands, from the run named in section 2.
+
+1.1 First review
+----------------
+
+The findings of the first review are listed below.
+
+=====  ===============================================  ========  ==================================================  ============================  ========
+ID     Failing case                                     Severity  Fix                                                 Test or run                   State
+=====  ===============================================  ========  ==================================================  ============================  ========
+DR-1   Offset 0xFFF0, length 0x20 in a 0x20000 region   Serious   Page crossing checked on ``R[15:0] + E``; its own   Bench ``faults``: at, under   passes
+       passes bounds and reaches a page it was never              status 0x2 returning ``R`` (see R2-1)               and over the page end
+       given
+DR-2   Word 0 of row B written right after the commit   Serious   Staging, control and commit writes get ERROR        Bench ``ahb``: write right    passes
+       of row A corrupts row A                                    while busy; busy includes the commit's data phase   after a commit
+DR-3   A register in front of each bank makes L = 10    Serious   Crossbars drive the SRAM pins directly, L = 8       Bench ``latency``: per-bank   passes
+                                                                                                                      table
+DR-4   Slot return through two registers caps the       Serious   The reference model counts the slot return and      Bench ``model`` and           passes
+       rate at 2.46 per cycle at depth 8, L = 10                  sets ``ORDER_DEPTH``                                ``workload``
+DR-5   Peak throughput undefined and unmeasured         Serious   Peak is four per cycle for a burst of               Bench ``peak``                passes
+                                                                  ``ORDER_DEPTH`` per port
+DR-6   Commit with ``clk`` stopped holds                Serious   ``ahb_hreadyout`` never waits; commit while not     Bench ``ahb`` and ``resets``  passes
+       ``ahb_hreadyout`` low; a commit in reset is                ready gets ERROR; core ready falls with ``rst_n``
+       lost to initialization
+DR-7   AHB reset alone after a commit invents a commit  Serious   Four-phase level handshake, each reset returns its  Bench ``resets``; model of    passes
+       of bank 0, row 0                                           own side to idle                                    the commit handshake
+DR-8   The first transfer after ``ahb_hresetn`` meets   Serious   ``ahb_hresetn`` is a synchronous input of ``hclk``  Bench ``ahb``: access in the  passes
+       a slave still in reset                                                                                         first cycle after release
+DR-9   A gated output register keeps ``rsp_valid``      Serious   Port registers ungated; gate enables include the    Gate-level runs from all      passes
+       through reset                                              reset where the registers have one                  ones with ``rsp_ready`` low
+DR-10  Four page-bank columns leave 53 um for seven     Serious   Page banks in three columns first                   Placed trial                  passes
+       logic zones that need 78 um
+DR-11  A 181 um core leaves 9.3 um between the          Serious   Core height set first, at least 182 um              Floorplan report              passes
+       descriptor banks
+DR-12  About 16,000 hold buffers on 3,216 SRAM pins     Serious   Hold fixed only on address and control pins;        Hold-buffer count at the      passes
+                                                                  write data held by the crossing and the zero level  placed trial
+=====  ===============================================  ========  ==================================================  ============================  ========
+
+The lesser findings of the first review were taken into the plan as listed
+below.
+
+=================================================  =============================================================
+Finding                                            Change
+=================================================  =============================================================
+Maintenance had both round robin and priority      Maintenance goes first
+A look-past issue with a registered grant could    Grants return in the same cycle, and stages I and Q never look
+issue a slot twice                                 past a blocked head
+A page row above 63 would write row mod 64         ERROR response
+Parity-inject bits crossed on their own            Sampled with the commit fields
+A page miss returned address 0                     It returns ``R``
+When a commit takes effect was unstated            Stated in the interface description, section 3
+SRAM views are typical only                        SRAM-launched stages budgeted at 540 ps, figures marked as
+                                                   estimates
+Only M5 crosses the macros' M4 supply stripes      At least three M5 straps on each descriptor bank
+Don't-use list bars ``SDF*`` and ``ICG*``          The flow frees them
+Gated port registers risk the port-skew bar        Port registers and SRAM clock pins are never gated
+IR feed model unstated                             Stated in the floorplan documentation
+=================================================  =============================================================
+
+1.2 Second review
+-----------------
+
+The cases of the second reading of the plan are listed below. Each held for
+the plan.
+
+=====  ===============================================  ========  ==================================================  ============================  ========
+ID     Failing case                                     Severity  Fix                                                 Test or run                   State
+=====  ===============================================  ========  ==================================================  ============================  ========
+R2-1   Base 0x18000, offset 0x7F00, length 0x200 gets   Serious   Page crossing has its own status 0x2, ranked below  Bench ``faults``              passes
+       a bounds fault and address 0, so the engine                bounds, and returns ``R``
+       cannot split the transfer
+R2-2   The asynchronous fall of the synchronized reset  Serious   One ordinary ``clk`` flop after the reset           Timing of the reset tree at   passes
+       reaches the core's flops in different cycles,              synchronizer drives every synchronous reset, so     SS and FF
+       so an OK result can leave with a partly reset              the assertion is timed
+       address
+R2-3   An AHB reset opens the staging-word clock        Serious   Gates of registers without reset have no reset in   Bench ``resets``: AHB reset   passes
+       gates and a commit in flight writes bus data               their enable; staging writes blocked while          in mid-commit
+                                                                  ``ahb_hresetn`` is low
+R2-4   Staging writes during the initialization store   Moderate  Write data forced to zero by a level that changes   Bench ``resets``: staging     passes
+       new data with old parity                                   only when no bank is written; hold cut with an      writes during initialization
+                                                                  assertion
+R2-5   Inject bits without reset make ordinary commits  Moderate  ``CONTROL`` resets to 0; only the copy sampled      Bench ``ahb``                 passes
+       store bad parity                                           with a commit has no reset
+=====  ===============================================  ========  ==================================================  ============================  ========
+
+2 Runs
+======
+
+The state column is taken from the runs below. "Passes" means that the named
+bench run, model or layout figure passed in every run listed.
+
+- The whole sign-off run of the routed design at ``ORDER_DEPTH`` = 16 (run 11
+  in the run records): bench runs ``workload``, ``latency``, ``peak``,
+  ``faults``, ``backpressure``, ``ahb``, ``resets``, ``random`` (seeds 1 and
+  2) and ``model``, and the slack of every mode and corner, which times the
+  reset tree from the retiming flop (R2-2).
+- ``make model``: both Murphi models pass, the pipeline in 86 s and the
+  commit handshake in 15 s (DR-7).
+- The routed design of run 09: core height 182.25 um (DR-11), page banks in
+  columns of three, three and two (DR-10), 55 hold cells on 43 of 3,216 SRAM
+  input pins (DR-12).
+
+DR-9 is covered by the ``resets`` run, which holds ``rsp_ready`` low from
+time 0 through both resets and checks that ``rsp_valid`` stays low, and by
+the gate-level runs of sign-off from random starts and all ones, which all
+passed on the synthesized and the routed netlist in run 11.

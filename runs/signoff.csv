@@ -1,0 +1,38 @@
+name,figure,value
+kahayan_ctu,bench_init_cycles,262
+kahayan_ctu,bench_latency_cycles,8
+kahayan_ctu,bench_latency_spread_cycles,0
+kahayan_ctu,bench_model_latency_cycles,8
+kahayan_ctu,bench_model_min_depth,8
+kahayan_ctu,bench_model_peak_tpc,4
+kahayan_ctu,bench_model_throughput_tpc_d10,3.038
+kahayan_ctu,bench_model_throughput_tpc_d11,3.114
+kahayan_ctu,bench_model_throughput_tpc_d12,3.149
+kahayan_ctu,bench_model_throughput_tpc_d13,3.18
+kahayan_ctu,bench_model_throughput_tpc_d14,3.194
+kahayan_ctu,bench_model_throughput_tpc_d15,3.206
+kahayan_ctu,bench_model_throughput_tpc_d16,3.206
+kahayan_ctu,bench_model_throughput_tpc_d4,1.436
+kahayan_ctu,bench_model_throughput_tpc_d5,1.777
+kahayan_ctu,bench_model_throughput_tpc_d6,2.103
+kahayan_ctu,bench_model_throughput_tpc_d7,2.41
+kahayan_ctu,bench_model_throughput_tpc_d8,2.677
+kahayan_ctu,bench_model_throughput_tpc_d9,2.89
+kahayan_ctu,bench_peak_burst,16
+kahayan_ctu,bench_peak_tpc,4
+kahayan_ctu,bench_throughput_tpc,3.219
+kahayan_ctu,bench_workload_end_ns,142856
+kahayan_ctu,bench_workload_start_ns,139084
+kahayan_ctu,cell_area_um2,9962.47
+kahayan_ctu,core_area_um2,46688.1
+kahayan_ctu,die_area_um2,48600.7
+kahayan_ctu,excepted_endpoints,18551
+kahayan_ctu,exceptions,14
+kahayan_ctu,hold_slack_ns,0.007666
+kahayan_ctu,max_delays_ns,0.943
+kahayan_ctu,period_ns,0.943
+kahayan_ctu,power_mw,133.551
+kahayan_ctu,setup_slack_ns,0.111861
+kahayan_ctu,synth_cells,39041
+kahayan_ctu,timed_endpoints,75899
+kahayan_ctu,wire_length_um,695405
