@@ -228,6 +228,25 @@ new request at ``t+2``. The request queue and the stage-2 queue have
 acts only at acceptance. ``req<p>_ready`` is low while the core is in reset or
 initializing.
 
+4.5 Model-checked rules
+-----------------------
+
+The ordering rules of sections 4.2 to 4.4 were checked with a Murphi model of
+two ports, two descriptor banks and two page banks at a depth of two
+(Kahayan-CTU protocol models, sections 2 and 5). It found no loss,
+duplication, reordering, overflow or deadlock. The points below were settled
+while writing it, and the RTL follows them.
+
+- ``req<p>_ready`` is loaded from the next value of the slot counter, so it
+  falls at the edge that accepts the request taking the last slot.
+- A request faulted before the page lookup leaves the stage-2 queue without
+  asking for a page bank, and its status travels through the Q and P
+  registers of the port's status pipeline like every other.
+- A maintenance write takes its bank for one cycle and does not move the
+  round-robin pointer. Port 0 is first after reset.
+- A result spends at least one cycle in the ordering buffer. The output
+  register loads the buffer head when it is empty or delivering at that edge.
+
 5 Maintenance
 =============
 
