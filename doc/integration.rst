@@ -61,8 +61,25 @@ hclk     FF       64.7                68.6              3.9
 =======  =======  ==================  ================  ==========
 
 A request accepted at a request port returns its result 8 ``clk`` cycles
-later from every descriptor bank and every page bank when no other request
-contends (bench run ``latency``, per-bank table).
+later when no other request contends. The latency measured per bank by the
+bench run ``latency`` in the whole sign-off run of run 11 (424 single
+requests, minimum and maximum in ``clk`` cycles) is listed below.
+
+==================  =======  =======  ==================  =======  =======
+Descriptor bank     Min      Max      Page bank           Min      Max
+==================  =======  =======  ==================  =======  =======
+D0                  8        8        P0                  8        8
+D1                  8        8        P1                  8        8
+D2                  8        8        P2                  8        8
+D3                  8        8        P3                  8        8
+D4                  8        8        P4                  8        8
+D5                  8        8        P5                  8        8
+D6                  8        8        P6                  8        8
+D7                  8        8        P7                  8        8
+==================  =======  =======  ==================  =======  =======
+
+Requests decided before the page lookup (faults) also return after 8
+cycles, and every port measures 8.
 
 4 Resets and power
 ==================
