@@ -139,6 +139,13 @@ above 63
 
 Commit busy in the table includes a ``COMMIT`` write in its data phase, so a
 write that follows a commit at once gets ERROR. Reads never change state.
+Counted from the ``STATUS`` read sampled at the end of the ``COMMIT`` data
+phase, busy reads set between floor(3T/P) + floor(2T/P) + 6 and
+floor(4T/P) + floor(3T/P) + 6 times in an unbroken run, with T the ``clk``
+period and P the ``hclk`` period (7 or 8 at 0.943 and 2.5 ns). The
+acknowledge rises three to four ``clk`` periods after the request and falls
+two to three after the request falls, and ``hclk`` takes each change at its
+next edge.
 
 3 Ordering and contention
 =========================
@@ -175,8 +182,13 @@ cycle.
 ========
 
 After ``rst_n`` is released the core initializes for 256 cycles, and then
-``req<p>_ready`` rises on every port. A request is accepted in the first cycle
-that ``req<p>_ready`` is high. ``req<p>_ready`` and ``rsp<p>_valid`` are low
+``req<p>_ready`` rises on every port. Counting the ``clk`` edges that sample
+``rst_n`` high from 1, ``req<p>_ready`` is set by edge 262 and first sampled
+high at edge 263: two synchronizer edges, the retiming flop, one edge to
+start the first write, 256 writes, one edge for the initialization level to
+fall and one for the ready register. With ``test_mode`` high the core reset
+follows the ``rst_n`` pin, and ready is set by edge 259. A request is
+accepted in the first cycle that ``req<p>_ready`` is high. ``req<p>_ready`` and ``rsp<p>_valid`` are low
 from the second ``clk`` edge after ``rst_n`` is asserted until the core reset
 ends, and their values at the first two edges are not defined. A request
 taken at those edges is dropped without a result, as are the results in
@@ -184,5 +196,6 @@ flight. The AHB slave is unaffected except that
 ``STATUS`` shows core ready clear and commits get ERROR.
 
 After ``ahb_hresetn`` is released the slave accepts a transfer in the first
-cycle. ``CONTROL`` reads 0, and commit busy reads set for eight ``hclk``
-cycles. The core is unaffected and keeps translating.
+cycle. ``CONTROL`` reads 0, and commit busy reads set at the first eight
+``hclk`` edges that sample ``ahb_hresetn`` high and clear from the ninth on,
+when no commit is in flight. The core is unaffected and keeps translating.
