@@ -104,7 +104,7 @@ R2-5   Inject bits without reset make ordinary commits  Moderate  ``CONTROL`` re
 The state column is taken from the runs below. "Passes" means that the named
 bench run, model or layout figure passed in every run listed.
 
-- The whole sign-off run of the routed design at ``ORDER_DEPTH`` = 16 (run 11
+- The whole sign-off runs of the routed design at ``ORDER_DEPTH`` = 16 (runs 11 and 12
   in the run records): bench runs ``workload``, ``latency``, ``peak``,
   ``faults``, ``backpressure``, ``ahb``, ``resets``, ``random`` (seeds 1 and
   2) and ``model``, and the slack of every mode and corner, which times the
@@ -118,4 +118,4 @@ bench run, model or layout figure passed in every run listed.
 DR-9 is covered by the ``resets`` run, which holds ``rsp_ready`` low from
 time 0 through both resets and checks that ``rsp_valid`` stays low, and by
 the gate-level runs of sign-off from random starts and all ones, which all
-passed on the synthesized and the routed netlist in run 11.
+passed on the synthesized and the routed netlist in runs 11 and 12.

@@ -21,3 +21,4 @@ run-09-depth-16,global_route,90.6,0.0,8.1,0,-,-,-,020caba
 run-09-depth-16,finish,99.7,0.0,8.0,0,0,9962.5,0.502,020caba
 run-10-first-signoff,finish,43.5,0.0,5.9,0,0,9944.6,0.501,b135977+
 run-11-signoff-pass,finish,99.7,0.0,8.0,0,0,9962.5,0.502,71db63c
+run-12-signoff-tests,finish,99.7,0.0,8.0,0,0,9962.5,0.502,13358e4

@@ -15,8 +15,8 @@ with eight 256x128 descriptor SRAMs, eight 64x256 page-cache SRAMs and about
 
 ## Targets and results
 
-The figures below come from commit `71db63c` (the layout of run 09 and the
-whole sign-off run of run 11 in `runs/`). Paths through the SRAMs rest on
+The figures below come from commit `13358e4` (the layout of run 09 and the
+whole sign-off runs 11 and 12 in `runs/`). Paths through the SRAMs rest on
 their typical-only timing views, so every slack that touches an SRAM is an
 estimate.
 
@@ -38,7 +38,7 @@ estimate.
 ## Status
 
 The whole sign-off run of the routed block in both modes at every corner
-(run 11) ends in **SIGNOFF PASS**, with the project's own checks passing in
+(runs 11 and 12) ends in **SIGNOFF PASS**, with the project's own checks passing in
 the same `make signoff`: the floorplan and scan check, the scan shift
 simulation through all twenty chains, the four-state reset check on the RTL
 and the routed netlist, and the clock report. Nothing stands in a pending
@@ -55,17 +55,17 @@ Closed:
 - Equivalence of the routed netlist with the synthesized one and the RTL
 - Crossings, electrical rules, clock skew at the ports, DRC, LVS, power and
   static IR drop
-- Coverage (100% of lines, 99.1% of branches) and mutants (29 of 30, and 18
-  of 20 in control logic)
+- Coverage (100% of lines and branches) and mutants (30 of 30, and 19 of 20
+  in control logic)
 - Scan shift through every chain, the four-state reset check, the Murphi
   models of the port pipeline and the commit handshake
 - Every finding of the design review has its test (`doc/design_review.rst`)
 
 Open:
 
-- Three mutants survive within the bars (reset synchronizer bypass, AHB
-  settling count, commit acknowledge); better tests for them are the next
-  bench work.
+- One mutant survives within the bars: bit 3 of the AHB settling count's
+  decrement inverted. From every AHB reset it counts eight non-zero cycles,
+  as the design does, so no test from a reset tells it apart (run 12).
 - The RTL assertions on slot and queue overrun and on the initialization
   level fire at the first `clk` edges when a simulation starts every flop
   at one, before the core reset has arrived. The bench itself passes from
