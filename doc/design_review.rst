@@ -112,7 +112,7 @@ bench run, model or layout figure passed in every run listed.
 - ``make model``: both Murphi models pass, the pipeline in 86 s and the
   commit handshake in 15 s (DR-7).
 - The routed design of run 09: core height 182.25 um (DR-11), page banks in
-  columns of three, three and two (DR-10), 55 hold cells on 43 of 3,216 SRAM
+  columns of three, three and two (DR-10), 48 hold cells on 36 of 3,216 SRAM
   input pins (DR-12).
 
 DR-9 is covered by the ``resets`` run, which holds ``rsp_ready`` low from

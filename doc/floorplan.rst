@@ -208,29 +208,34 @@ the scan inputs that need hold repair from about 2,300 to about 220.
 8 Placed figures
 ================
 
-The figures of the placed and routed trial netlist are listed below. Slack
-is in ps at the corner named, with the scan flops, clock gates, 5% derates
-and clock uncertainty in. Paths through the SRAMs rest on their typical-only
-views and are estimates.
+The figures of the placed and routed block at ``ORDER_DEPTH`` = 16 (run 09,
+and the whole sign-off runs 11 and 12 for the signed-off slack) are listed
+below. Slack is in ps at the corner named, with the scan flops, clock gates,
+5% derates and clock uncertainty in. Paths through the SRAMs rest on their
+typical-only views and are estimates.
 
 ==========================================  ======================
 Figure                                      Value
 ==========================================  ======================
-Utilization at placement start              46.2%
-Setup WNS after detailed placement, SS      81.5
-Setup WNS after routing, SS                 109.3
-Hold WNS after routing, FF                  8.5
-Worst placed stage                          P, SRAM read to the
-                                            page bank's parity
-                                            register
-Hold cells after the tree and at global     2,368
-route
-Hold cells in front of SRAM inputs          44, on 37 of 3,216 pins
-Buffers in front of SRAM inputs, all        498
-Registers on port paths, worst off the      15.6
+Utilization at placement start              45.8%
+Setup WNS after detailed placement, SS      127.0
+Setup WNS after routing, SS (flow)          99.7
+Setup WNS at sign-off, func, SS             111.9
+Hold WNS at sign-off, FF                    7.7
+Worst placed path                           Check register to the
+                                            stage-2 queue head
+Hold cells at the tree stage                2,263
+Hold cells at global route                  1,921
+Delay cells in the final netlist            7,120
+Hold cells in front of SRAM inputs          48, on 36 of 3,216 pins
+Buffers in front of SRAM inputs, all        955
+Registers on port paths, worst off the      13.5
 mean clock arrival, SS
-Global-route overflow                       None
+Global-route overflow                       None (46 gcell edges
+                                            over the adjusted
+                                            capacity, all with
+                                            free tracks)
 Router violations                           0
-Cells at the end                            36,077
-Utilization at the end                      50.1%
+Cells at the end, taps and fill aside       50,801
+Utilization at the end                      50.2%
 ==========================================  ======================

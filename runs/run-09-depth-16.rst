@@ -54,9 +54,9 @@ Setup WNS at SS, detailed placement (ps)  97.8          127.0
 Setup WNS at SS, global route (ps)        42.4          90.6
 Setup WNS at SS, routed (ps)              38.1          99.7
 Hold WNS at FF, routed (ps)               5.1           8.0
-Gcell edges over adjusted capacity        --            52, all with free tracks
+Gcell edges over adjusted capacity        --            46, all with free tracks
 Router violations                         0             0
-Hold cells before SRAM inputs             48 on 36 pins 55 on 43 pins
+Hold cells before SRAM inputs             48 on 39 pins 48 on 36 pins
 Cells at the end, taps and fill aside     35,860        50,801
 Utilization at the end                    50.3%         50.2%
 SLVT share                                0.8%          1.1%
