@@ -7,6 +7,7 @@ module ctu_back #(
 ) (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   // Tag queue write from the ingress register
@@ -83,6 +84,8 @@ module ctu_back #(
   logic [7:0]                               head_tag;
   logic                                     head_valid;
   logic                                     output_load;
+  logic                                     valid_q;
+  logic                                     taken;
 
   for (genvar entry = 0; entry < ORDER_DEPTH; entry++) begin : g_entry
     logic                    result_clk;
@@ -125,8 +128,12 @@ module ctu_back #(
     end
   end
 
+  // The rst_n level closes the port at once, ahead of the synchronized core
+  // reset, so no result is offered or taken from logic in reset.
+  assign rsp_valid   = valid_q & rst_n;
+  assign taken       = rsp_ready & rst_n;
   assign head_valid  = |(result_valid & read_pointer);
-  assign output_load = head_valid & (~rsp_valid | rsp_ready);
+  assign output_load = head_valid & (~valid_q | taken);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -156,7 +163,7 @@ module ctu_back #(
   // The payload also loads from an empty buffer, which keeps the late
   // rsp_ready one gate from its 64 enables. The valid bit qualifies it.
   always_ff @(posedge clk) begin
-    if (~rsp_valid | rsp_ready) begin
+    if (~valid_q | taken) begin
       {rsp_status, rsp_paddr} <= head_result;
       rsp_tag                 <= head_tag;
     end
@@ -164,16 +171,24 @@ module ctu_back #(
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      rsp_valid   <= 1'b0;
+      valid_q     <= 1'b0;
       slot_return <= 1'b0;
     end else begin
-      rsp_valid   <= head_valid | (rsp_valid & ~rsp_ready);
-      slot_return <= rsp_valid & rsp_ready;
+      valid_q     <= head_valid | (valid_q & ~taken);
+      slot_return <= valid_q & taken;
     end
   end
 
+  // Assertions apply once the core reset has been seen, since state from a
+  // random start is unrelated until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // Depth covers every slot of the port
-  no_overflow : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     !(lookup_valid && |(result_valid & result_pointer)));
 
 endmodule

@@ -7,6 +7,7 @@ module ctu_front #(
 ) (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        core_ready,
 
@@ -46,12 +47,16 @@ module ctu_front #(
   // -------------------------------------------------------------------------
 
   logic        accept;
+  logic        ready_q;
   logic [10:0] ingress_index;
   logic [47:0] ingress_offset;
   logic [15:0] ingress_len;
   logic [2:0]  ingress_op;
 
-  assign accept = req_valid & req_ready;
+  // The rst_n level closes the port at once, ahead of the synchronized core
+  // reset, so no transfer is taken while the logic behind it is in reset.
+  assign req_ready = ready_q & rst_n;
+  assign accept    = req_valid & req_ready;
 
   // Payload taken every cycle, qualified by the valid bit
   always_ff @(posedge clk) begin
@@ -87,10 +92,10 @@ module ctu_front #(
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       slots_used <= '0;
-      req_ready  <= 1'b0;
+      ready_q    <= 1'b0;
     end else begin
       slots_used <= slots_kept + COUNT_WIDTH'(accept);
-      req_ready  <= core_ready & (accept ? room_after_accept : room_without_accept);
+      ready_q    <= core_ready & (accept ? room_after_accept : room_without_accept);
     end
   end
 
@@ -154,8 +159,16 @@ module ctu_front #(
     end
   end
 
+  // Assertions apply once the core reset has been seen, since state from a
+  // random start is unrelated until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // Every request in flight holds a slot
-  no_slot_overrun : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  no_slot_overrun : assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     slots_used <= COUNT_WIDTH'(ORDER_DEPTH));
 
 endmodule

@@ -139,8 +139,17 @@ module ctu_maint (
   // Initialization level check
   // -------------------------------------------------------------------------
 
+  // Assertions apply once the core reset has been seen, since state from a
+  // random start is unrelated until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // The hold check from init_zero_q to the write data pins is cut, so no bank
   // may be written in the cycle before the level changes.
-  assert property (@(posedge clk) $changed(init_zero_q) |-> !$past(|{maint_desc_we, maint_page_we}));
+  init_level_steady : assert property (@(posedge clk) disable iff (!reset_seen)
+    $changed(init_zero_q) |-> !$past(|{maint_desc_we, maint_page_we}));
 
 endmodule

@@ -114,11 +114,19 @@ module ctu_queue #(
     end
   end
 
+  // Assertions apply once the core reset has been seen, since state from a
+  // random start is unrelated until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // Depth covers every slot of the port
-  no_overflow : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     !(push && |(entry_valid & write_pointer)));
 
-  no_empty_pop : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  no_empty_pop : assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     !(pop && !head_valid));
 
 endmodule

@@ -102,7 +102,15 @@ module ctu_stage2 #(
     end
   end
 
-  no_status_bit2 : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  // Assertions apply once the core reset has been seen, since state from a
+  // random start is unrelated until then.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
+  no_status_bit2 : assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
     !(check_valid && check_status[2]));
 
 endmodule

@@ -228,6 +228,7 @@ module kahayan_ctu #(
     ) u_front (
       .clk                    (clk),
       .core_rst_n             (core_rst_n),
+      .rst_n                  (rst_n),
       .scan_en                (scan_en),
       .core_ready             (core_ready),
       .req_valid              (req_valid[port]),
@@ -418,6 +419,7 @@ module kahayan_ctu #(
     ) u_back (
       .clk               (clk),
       .core_rst_n        (core_rst_n),
+      .rst_n             (rst_n),
       .scan_en           (scan_en),
       .ingress_valid     (ingress_valid[port]),
       .ingress_tag       (ingress_tag[port]),

@@ -20,7 +20,7 @@ ERRORS_SHOWN = 8
 
 # The reset of the back end's valid register, taken out for the bad case
 BAD_FILE = "ctu_back.sv"
-BAD_LINE = re.compile(r"^[ \t]*rsp_valid[ \t]*<=[ \t]*1'b0;[ \t]*\n", re.MULTILINE)
+BAD_LINE = re.compile(r"^[ \t]*valid_q[ \t]*<=[ \t]*1'b0;[ \t]*\n", re.MULTILINE)
 
 
 def rtl_sources(rtl_dir):
@@ -42,9 +42,9 @@ def bad_rtl(out):
     target = folder / BAD_FILE
     text, count = BAD_LINE.subn("", target.read_text())
     if count != 1:
-        raise RuntimeError(f"the reset of rsp_valid was found {count} times in {BAD_FILE}, expected once")
+        raise RuntimeError(f"the reset of the result valid register was found {count} times in {BAD_FILE}, expected once")
     target.write_text(text)
-    print(f"bad case: rsp_valid reset removed from {target}")
+    print(f"bad case: result valid reset removed from {target}")
     return folder
 
 
@@ -118,7 +118,7 @@ def main():
     parser.add_argument("--out", default="build/xcheck", help="folder of file lists, copies and logs")
     modes = parser.add_mutually_exclusive_group()
     modes.add_argument("--netlist", help="also run on this netlist with the kit's cell models")
-    modes.add_argument("--bad", action="store_true", help="run on a copy of the RTL without the rsp_valid reset")
+    modes.add_argument("--bad", action="store_true", help="run on a copy of the RTL without the result valid reset")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR")
                         or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"),
                         help="ASAP7 platform folder")
