@@ -21,7 +21,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds views signoff signoff-early ci-flow \
-        check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report scan-sim scan-sim-bad xcheck xcheck-bad clean FORCE
+        check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report delay-cells scan-sim scan-sim-bad xcheck xcheck-bad clean FORCE
 
 all: gds views
 
@@ -217,6 +217,30 @@ clock-report: $(foreach corner,$(CLOCK_CORNERS),$(OUT)/reports/clock_$(corner).r
 $(OUT)/reports/clock_%.rpt: $(OUT)/9_finish.odb $(FLOW_DIR)/lib/clock_report.tcl
 	CLOCK_CORNER=$* $(call PNR_RUN,$(FLOW_DIR)/lib/clock_report.tcl,$(OUT)/logs/clock_$*.log) > /dev/null \
 	    || { tail -20 $(OUT)/logs/clock_$*.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Delay cells
+# -----------------------------------------------------------------------------
+# The worst hold path through every delay and hold cell, one session per mode
+# and corner, then the cells counted by endpoint class, by the check that
+# binds them and by the repair that inserted them. Stages before routing use
+# placement estimates.
+DELAY_STAGE   ?= 9_finish
+DELAY_SPEF    ?= $(if $(filter 9_finish,$(DELAY_STAGE)),$(OUT)/final.spef)
+DELAY_MODES    = func shift
+DELAY_CORNERS  = ss ff
+DELAY_TABLES   = $(foreach mode,$(DELAY_MODES),$(foreach corner,$(DELAY_CORNERS),\
+                     $(OUT)/delay/$(DELAY_STAGE).$(mode).$(corner).txt))
+
+delay-cells: $(DELAY_TABLES) scripts/delay_cells.py
+	python3 scripts/delay_cells.py $(DELAY_TABLES) | tee $(OUT)/reports/$(DELAY_STAGE).delay_cells.rpt
+
+$(OUT)/delay/$(DELAY_STAGE).%.txt: $(OUT)/$(DELAY_STAGE).odb $(FLOW_DIR)/lib/delay_cells.tcl
+	@mkdir -p $(dir $@) $(OUT)/logs
+	DELAY_DB=$< DELAY_OUT=$@ DELAY_MODE=$(word 1,$(subst ., ,$*)) DELAY_CORNER=$(word 2,$(subst ., ,$*)) \
+	DELAY_SDC=constraints/$(DESIGN).$(word 1,$(subst ., ,$*)).sdc DELAY_SPEF=$(DELAY_SPEF) \
+	    $(call PNR_RUN,$(FLOW_DIR)/lib/delay_cells.tcl,$(OUT)/logs/delay_$(DELAY_STAGE).$*.log) > /dev/null \
+	    || { tail -20 $(OUT)/logs/delay_$(DELAY_STAGE).$*.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Scan shift simulation

@@ -23,7 +23,8 @@ set dont_use_cells {
 }
 
 # The delay cells fall under the small-cell bar above, but they take far
-# fewer cells than buffers to meet hold on the scan paths.
+# fewer cells than buffers to meet hold on the scan paths. Only hold repair
+# may use them.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # -----------------------------------------------------------------------------

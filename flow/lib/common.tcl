@@ -14,6 +14,7 @@ set_thread_count $::env(NUM_THREADS)
 
 # Options of the layout tool beyond OpenROAD's, where it gives some
 set cts_tool_options {}
+set hold_repair_options {}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
 }
@@ -44,7 +45,14 @@ proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
     source $::platform/setRC.tcl
     set_dont_use $::dont_use_cells
+}
+
+# The delay cells serve hold repair alone. Left free, setup repair and port
+# buffering took them as the smallest buffers, some 3,000 of them.
+proc repair_hold {margin} {
     unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+    set_dont_use $::hold_cells
 }
 
 proc read_file {file} {

@@ -20,7 +20,7 @@ estimate_parasitics -placement
 # The reordered chains load other outputs
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

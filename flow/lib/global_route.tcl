@@ -15,7 +15,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_glo
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
