@@ -70,3 +70,34 @@ export SIM_COMMAND
 # $(call UNIT_SYNTH_RUN,netlist,log)
 UNIT_SYNTH_RUN = $(GATESYN) --top $(DESIGN) $(addprefix --lib ,$(LIBS_SS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
                  --hierarchical --same-polarity --threads $(NUM_THREADS) -o $(1) $(RTL_FILES) > $(2) 2>&1
+
+# Proof from a reset that a mutant of one RTL module changes no output, for
+# scripts/mutant_proof.py. The checker takes word-level cells on the golden
+# side only, so the mutant is synthesized and its netlist is also proved
+# against its own RTL. The script replaces TOP, OUTPUT and JOB and the words
+# between @ signs, and appends the sources.
+PROOF_REFERENCE = $(GATESYN) ref --top TOP $(addprefix --lib ,$(LIBS_SS)) -o OUTPUT
+PROOF_SYNTH     = $(GATESYN) --top TOP $(addprefix --lib ,$(LIBS_SS)) --same-polarity --registers keep \
+                  --provable --threads $(NUM_THREADS) -o OUTPUT
+PROOF_CHECK     = $(EQCHECK) --config JOB
+
+define PROOF_JOB
+input_paths:
+  - ['in/@GOLDEN@', 'in/@GOLDEN@.boxes']
+  - ['in/@CANDIDATE@', 'in/@GOLDEN@.boxes']
+verilog_design1_top: @TOP@
+verilog_design2_top: @TOP@
+liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIBS_SS),'$(lib)'))]
+mode: reset
+reset: {@RESET@}
+reset_cycles: 1
+coarse_cells: true
+golden_x: free
+clock: ['@CLOCK@']
+threads: $(NUM_THREADS)
+budget_wall_s: 600
+report_json: report.json
+log_file: eqcheck.log
+trace_vcd: trace.vcd
+endef
+export PROOF_REFERENCE PROOF_SYNTH PROOF_CHECK PROOF_JOB
