@@ -21,7 +21,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds views signoff signoff-early ci-flow \
-        check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report delay-cells scan-sim scan-sim-bad xcheck xcheck-bad clean FORCE
+        check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report delay-cells mutant-proof mutant-proof-bad scan-sim scan-sim-bad xcheck xcheck-bad clean FORCE
 
 all: gds views
 
@@ -241,6 +241,23 @@ $(OUT)/delay/$(DELAY_STAGE).%.txt: $(OUT)/$(DELAY_STAGE).odb $(FLOW_DIR)/lib/del
 	DELAY_SDC=constraints/$(DESIGN).$(word 1,$(subst ., ,$*)).sdc DELAY_SPEF=$(DELAY_SPEF) \
 	    $(call PNR_RUN,$(FLOW_DIR)/lib/delay_cells.tcl,$(OUT)/logs/delay_$(DELAY_STAGE).$*.log) > /dev/null \
 	    || { tail -20 $(OUT)/logs/delay_$(DELAY_STAGE).$*.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Mutant proof
+# -----------------------------------------------------------------------------
+# Mutant 90 of sign-off's draw inverts bit 3 of the settling count's
+# decrement. The proof covers every output of the AHB slave from the AHB
+# reset on.
+mutant-proof:
+	@python3 scripts/mutant_proof.py --bit 3 --out $(OUT)/mutant_proof
+
+# Bit 0 of the same decrement ends the busy run after four cycles, so the
+# proof must fail on it by its own verdict; the target fails otherwise.
+mutant-proof-bad:
+	@python3 scripts/mutant_proof.py --bit 0 --out $(OUT)/mutant_proof_bad; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "the mutant proof passed bit 0 of the decrement"; exit 1; \
+	elif [ $$status -eq 1 ]; then echo "the mutant proof failed on bit 0 of the decrement, as it must"; \
+	else echo "the mutant proof did not finish on bit 0 of the decrement"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Scan shift simulation
