@@ -101,3 +101,14 @@ log_file: eqcheck.log
 trace_vcd: trace.vcd
 endef
 export PROOF_REFERENCE PROOF_SYNTH PROOF_CHECK PROOF_JOB
+
+# Resets run of the RTL with every assertion, built by the simulator's
+# Verilator-compatible mode. The bench binary takes the start of the RTL
+# registers when it runs: all ones, or random from a seed. The error limit
+# lets a run go on past the first failed assertion, so that every one that
+# fails is named. scripts/assertion_runs.py fills in FILELIST, TOP, FOLDER
+# and SEED.
+ASSERT_BUILD  = $(POPPY) verilate --binary --timing --assert -j $(NUM_THREADS) --top-module TOP -f FILELIST -Mdir FOLDER -o bench
+ASSERT_ONES   = FOLDER/bench +verilator+error+limit+100000 +verilator+rand+reset+1
+ASSERT_RANDOM = FOLDER/bench +verilator+error+limit+100000 +verilator+rand+reset+2 +verilator+seed+SEED
+export ASSERT_BUILD ASSERT_ONES ASSERT_RANDOM
