@@ -21,7 +21,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds views signoff signoff-early ci-flow \
-        check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report delay-cells mutant-proof mutant-proof-bad scan-sim scan-sim-bad xcheck xcheck-bad clean FORCE
+        check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report delay-cells assertion-runs mutant-proof mutant-proof-bad scan-sim scan-sim-bad xcheck xcheck-bad clean FORCE
 
 all: gds views
 
@@ -241,6 +241,14 @@ $(OUT)/delay/$(DELAY_STAGE).%.txt: $(OUT)/$(DELAY_STAGE).odb $(FLOW_DIR)/lib/del
 	DELAY_SDC=constraints/$(DESIGN).$(word 1,$(subst ., ,$*)).sdc DELAY_SPEF=$(DELAY_SPEF) \
 	    $(call PNR_RUN,$(FLOW_DIR)/lib/delay_cells.tcl,$(OUT)/logs/delay_$(DELAY_STAGE).$*.log) > /dev/null \
 	    || { tail -20 $(OUT)/logs/delay_$(DELAY_STAGE).$*.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Assertion runs
+# -----------------------------------------------------------------------------
+# The resets run of the RTL with every assertion, from all ones and from
+# three random starts
+assertion-runs:
+	@python3 scripts/assertion_runs.py --out $(OUT)/assertion_runs --jobs $(NUM_THREADS)
 
 # -----------------------------------------------------------------------------
 # Mutant proof
