@@ -188,12 +188,20 @@ high at edge 263: two synchronizer edges, the retiming flop, one edge to
 start the first write, 256 writes, one edge for the initialization level to
 fall and one for the ready register. With ``test_mode`` high the core reset
 follows the ``rst_n`` pin, and ready is set by edge 259. A request is
-accepted in the first cycle that ``req<p>_ready`` is high. ``req<p>_ready`` and ``rsp<p>_valid`` are low
-from the second ``clk`` edge after ``rst_n`` is asserted until the core reset
-ends, and their values at the first two edges are not defined. A request
-taken at those edges is dropped without a result, as are the results in
-flight. The AHB slave is unaffected except that
-``STATUS`` shows core ready clear and commits get ERROR.
+accepted in the first cycle that ``req<p>_ready`` is high.
+
+The ``rst_n`` level closes every port at once. ``req<p>_ready`` and
+``rsp<p>_valid`` each pass through one gate on ``rst_n`` and fall without a
+clock edge when ``rst_n`` is asserted, while release stays synchronous. They
+stay low at every ``clk`` edge while ``rst_n`` is low and until the
+initialization ends, so no request is accepted and no result is offered from
+logic in reset. The constraints bound the path from ``rst_n`` to these ports
+by one ``clk`` period less their output budget (420 ps for requests, 470 ps
+for results), so they are low at the attached logic within one ``clk``
+period of the fall. A request accepted before the
+fall and the results in flight are dropped without a result. The AHB slave is
+unaffected except that ``STATUS`` shows core ready clear and commits get
+ERROR.
 
 After ``ahb_hresetn`` is released the slave accepts a transfer in the first
 cycle. ``CONTROL`` reads 0, and commit busy reads set at the first eight
