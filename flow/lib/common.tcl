@@ -153,10 +153,31 @@ proc report_macro_hold_buffers {file} {
 }
 
 # Cells, areas, threshold mix and wire of the design
+# Delay cells, and the buffers that hold repair inserted
+proc is_delay_cell {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match HB* $master] || ([string match hold* [$inst getName]] && [string match BUF* $master])}]
+}
+
+# Buffers and inverters of the clock trees
+proc is_clock_buffer {inst} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc report_design_figures {file} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set cells 0
+    set delay_cells 0
+    set clock_cells 0
     set slvt 0
     set cell_area 0.0
     set macro_area 0.0
@@ -168,6 +189,11 @@ proc report_design_figures {file} {
         } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
             incr cells
             set cell_area [expr {$cell_area + $area}]
+            if {[is_delay_cell $inst]} {
+                incr delay_cells
+            } elseif {[is_clock_buffer $inst]} {
+                incr clock_cells
+            }
             if {[string match *_SL [$master getName]]} {
                 incr slvt
             }
@@ -187,6 +213,9 @@ proc report_design_figures {file} {
     }
     set channel [open $file w]
     puts $channel [format "cells %d" $cells]
+    puts $channel [format "logic_cells %d" [expr {$cells - $delay_cells - $clock_cells}]]
+    puts $channel [format "delay_cells %d" $delay_cells]
+    puts $channel [format "clock_tree_cells %d" $clock_cells]
     puts $channel [format "cell_area_um2 %.1f" $cell_area]
     puts $channel [format "macro_area_um2 %.1f" $macro_area]
     puts $channel [format "core_um %.3f x %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
