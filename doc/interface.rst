@@ -94,20 +94,20 @@ Port                   Dir   Width  Description
 
 The registers are 32 bits wide at word addresses in the 4 KiB window.
 
-=======  ===========  ======  =========  =====================================
-Offset   Name         Access  Reset      Contents
-=======  ===========  ======  =========  =====================================
-0x000    ``ID``       R       0x4B430100 Block identifier
-0x004    ``STATUS``   R       --         Bit 0 commit busy, bit 1 core ready
-0x008    ``CONTROL``  RW      0          Bit 0 descriptor parity inject,
-                                         bit 1 page parity inject
-0x00C    ``COMMIT``   RW      --         Bits 7:0 row, bits 10:8 bank,
-                                         bit 16 bank type (0 descriptor,
-                                         1 page). A write starts a commit.
-0x020    ``STAGE0``   RW      --         Staging word 0 (row bits 31:0)
-...      ...          ...     ...        ...
-0x03C    ``STAGE7``   RW      --         Staging word 7 (row bits 255:224)
-=======  ===========  ======  =========  =====================================
+=======  ===========  ======  ==========  =====================================
+Offset   Name         Access  Reset       Contents
+=======  ===========  ======  ==========  =====================================
+0x000    ``ID``       R       0x4B430100  Block identifier
+0x004    ``STATUS``   R       --          Bit 0 commit busy, bit 1 core ready
+0x008    ``CONTROL``  RW      0           Bit 0 descriptor parity inject,
+                                          bit 1 page parity inject
+0x00C    ``COMMIT``   RW      --          Bits 7:0 row, bits 10:8 bank,
+                                          bit 16 bank type (0 descriptor,
+                                          1 page). A write starts a commit.
+0x020    ``STAGE0``   RW      --          Staging word 0 (row bits 31:0)
+...      ...          ...     ...         ...
+0x03C    ``STAGE7``   RW      --          Staging word 7 (row bits 255:224)
+=======  ===========  ======  ==========  =====================================
 
 Unused bits read as zero and are ignored on writes. ``COMMIT`` and the staging
 words take no reset and read back what was last written.

@@ -174,10 +174,10 @@ Every stage takes one cycle when uncontended. Edge ``e0`` is the edge at which
 ``req<p>_valid`` and ``req<p>_ready`` are both sampled high. The table gives
 the register that each stage ends on.
 
-=====  =========================================================  =======
-Stage  Work                                                        Ends at
-=====  =========================================================  =======
-A      Request captured in the ingress register, then written        e1
+=====  ===========================================================  =======
+Stage  Work                                                          Ends at
+=====  ===========================================================  =======
+A      Request captured in the ingress register, then written         e1
        into the request queue
 I      Queue head arbitrates for its descriptor bank. The grant       e2
        returns in the same cycle, and the request crossbar drives
@@ -193,7 +193,7 @@ P      Page SRAM read, four-way compare, parity and multiple hit.     e6
 R      Result returns through the return crossbar and is merged       e7
        with the port's status into the ordering buffer.
 O      Ordering-buffer head moves to the output register.             e8
-=====  =========================================================  =======
+=====  ===========================================================  =======
 
 The latency ``L`` is the number of ``clk`` edges from the edge that accepts a
 request to the first edge after which ``rsp<p>_valid`` is high for it. With
@@ -247,6 +247,19 @@ while writing it, and the RTL follows them.
 - A result spends at least one cycle in the ordering buffer. The output
   register loads the buffer head when it is empty or delivering at that edge.
 
+The commit crossing of section 5.2, both resets and the initialization were
+checked with a second model that follows the RTL edge by edge (Kahayan-CTU
+protocol models, sections 3 and 4). It checks that a commit is written with
+its own data, at most once per initialization, never while the
+initialization level is set or changes, and only while commit busy is set.
+For a commit that meets a core reset it checks the rule of section 5.4,
+including that a started bank write is finished at the reset edge and that
+the reset leaves the level set. Busy is held to at most 11 ``hclk`` cycles
+once both resets are released and the core is ready, which also bounds a
+commit performed after an initialization. Every check holds with the core
+reset from the synchronizer. With the core reset from the pin, the model
+finds the single-edge reset of section 5.4.
+
 5 Maintenance
 =============
 
@@ -292,19 +305,12 @@ After the core reset is released, the core writes every row of all 16 banks
 in 256 cycles (page banks take row ``n mod 64``). The write data of every bank
 is forced to zero while the initialization level is set, so that each row
 reads as invalid with correct parity whatever the staging words hold. The
-level rises in the first cycle of the core reset in which no bank write
-enable is set, and falls one cycle after the last initialization write. A
-commit write that has started when the core reset asserts therefore finishes
-with its own data before the level rises, and the commit, whose request is
-still high, is written again after the initialization. At both changes of the
-level no bank is written, so the hold check from the level to the write data
-pins is cut. An RTL assertion checks that no bank write is sampled at an edge
-where the level changes, and every bench run carries it.
-
-The commit model of the maintenance crossing found the write at the reset
-edge (Kahayan-CTU protocol models, section 4.1). The model drops such a write rather
-than finishing it. Both forms keep the row intact, and the RTL's form is
-checked by the assertion above in simulation, not by the model.
+level rises at the first edge of the core reset that samples no bank write
+enable, and falls one cycle after the last initialization write. At both
+changes of the level no bank is written, so the hold check from the level to
+the write data pins is cut. An RTL assertion, carried by every bench run,
+checks that no bank write is sampled at an edge where the level changes, and
+the commit model checks the same rule (section 4.5).
 
 5.4 Resets
 ----------
@@ -323,12 +329,32 @@ A core reset alone empties every queue and pipeline, drops results in flight
 without delivering them, holds ``req<p>_ready`` and ``rsp<p>_valid`` low, and
 restarts the initialization. The retiming flop takes the asserted reset at
 the first ``clk`` edge after ``rst_n`` falls, and the core's flops reset at
-the second, so ``req<p>_ready`` and ``rsp<p>_valid`` are low from the second
-edge on. The requesters and the receiver ignore both at the first two edges
-of a core reset, as they do for any block that resets synchronously, and a
-request taken there is dropped. Only core ready in ``STATUS`` falls with the
-``rst_n`` pin itself. A commit whose request is still high when the
-core leaves reset is performed after the initialization.
+the second. The ports do not wait for these edges: ``req<p>_ready`` and
+``rsp<p>_valid`` are each gated by the ``rst_n`` level, so they fall when
+``rst_n`` falls and no transfer is accepted or offered at any edge while it
+is low. The handshakes inside the front and back ends use the gated signals.
+Release stays synchronous, and both stay low until the initialization ends.
+Core ready in ``STATUS`` also falls with the ``rst_n`` pin itself.
+
+A core reset never drops or splits a commit write. A bank write whose enable
+is set when the reset reaches the core flops is sampled at that edge with its
+own data, and the initialization level rises at the next edge. A commit that
+the core has not acknowledged by then keeps its request high through the
+reset, unless an AHB reset cancels it, and is performed after the
+initialization with commit busy set until then. A commit that the core has
+acknowledged was written before the reset, and the initialization erases its
+row like every other. If ``hclk`` still sees the acknowledge, busy clears
+during the initialization. If it misses it, the commit is performed again
+after the initialization. Busy therefore never clears after an
+initialization that erased the commit's row, unless the row has been written
+again or an AHB reset has cancelled the commit. Software learns of the core reset from core ready in ``STATUS`` and
+rewrites every row after it.
+
+With ``test_mode`` high the core reset follows the pin and can last a single
+``clk`` edge. If that edge samples a commit write, the initialization level
+stays low, the core leaves reset without an initialization, and the rows
+keep their contents. The initialization after a test-mode reset is therefore
+guaranteed only when ``rst_n`` stays low for at least two ``clk`` edges.
 
 ``ahb_hresetn`` is a synchronous input of ``hclk`` timed with the AHB budget,
 so the slave answers a transfer in the first cycle after release. It resets

@@ -13,20 +13,28 @@ const
   CLK_MIN:      2;
   CLK_MAX:      3;
 
+  -- core reset straight from the rst_n pin, as with test_mode high, and the
+  -- fewest clk edges, 1 or 2, that a pin reset then covers
+  PIN_RESET:        false;
+  PIN_RESET_EDGES:  1;
+
   -- check mutants, all false in the model as specified
   BUSY_WITHOUT_DATA_PHASE:  false;
   COMMIT_DURING_INIT:       false;
   EDGE_TRIGGERED:           false;
-  WRITE_NOT_GATED_BY_RESET: false;
+  LEVEL_RISES_AT_ONCE:      false;
+  WRITE_DROPPED_BY_RESET:   false;
+  ACK_KEPT_IN_RESET:        false;
 
 type
-  settle_t:     0..SETTLE;
-  init_t:       0..INIT_ROWS;
-  busy_time_t:  0..BUSY_LIMIT;
-  clk_count_t:  0..CLK_MAX;
-  phase_t:      enum { NO_TRANSFER, STAGE_WRITE, COMMIT_WRITE };
+  settle_t:       0..SETTLE;
+  init_t:         0..INIT_ROWS;
+  busy_time_t:    0..BUSY_LIMIT;
+  clk_count_t:    0..CLK_MAX;
+  reset_count_t:  0..2;
+  phase_t:        enum { NO_TRANSFER, STAGE_WRITE, COMMIT_WRITE };
   -- software transfer in an address phase
-  access_t:     enum { NO_ACCESS, STAGE_ACCESS, COMMIT_ACCESS };
+  access_t:       enum { NO_ACCESS, STAGE_ACCESS, COMMIT_ACCESS };
 
 var
   -- hclk side
@@ -43,13 +51,13 @@ var
   rst_meta:     boolean;
   rst_sync:     boolean;
   core_reset:   boolean;
+  reset_edges:  reset_count_t;
   request_meta: boolean;
   request_sync: boolean;
   request_seen: boolean;
   ack:          boolean;
   writing:      boolean;
   init_level:   boolean;
-  init_done:    boolean;
   init_rows:    init_t;
 
   -- clock ordering and synchronizer inputs changed since the last edge
@@ -70,7 +78,7 @@ var
   -- observer of the latest accepted commit
   commit_id:        boolean;
   commit_live:      boolean;
-  commit_done:      boolean;
+  commit_acked:     boolean;
   commit_in_epoch:  boolean;
   commit_cancelled: boolean;
   staging_changed:  boolean;
@@ -88,7 +96,17 @@ end;
 
 function core_ready(): boolean;
 begin
-  return init_done & !rst_pin;
+  return !init_level & !rst_pin;
+end;
+
+-- reset level that the core flops sample
+function core_in_reset(): boolean;
+begin
+  if PIN_RESET then
+    return rst_pin;
+  else
+    return core_reset;
+  end;
 end;
 
 function idle(): boolean;
@@ -143,7 +161,7 @@ begin
     undefine ack_sync_id;
     phase := NO_TRANSFER;
     settle := SETTLE;
-    if commit_live & !commit_done then
+    if commit_live & !commit_in_epoch then
       commit_cancelled := true;
     end;
   else
@@ -154,7 +172,7 @@ begin
       staging_changed := false;
       commit_id := !commit_id;
       commit_live := true;
-      commit_done := false;
+      commit_acked := false;
       commit_in_epoch := false;
       commit_cancelled := false;
       request := true;
@@ -196,8 +214,11 @@ begin
 
   -- observer: busy falls
   if !busy() & commit_live then
-    assert commit_done | commit_cancelled "commit lost: busy cleared before the row was written";
+    assert commit_cancelled | commit_in_epoch
+           | (commit_acked & (reset_edges > 0 | init_level))
+           "commit lost: busy cleared before the row was written";
     commit_live := false;
+    commit_acked := false;
   end;
 
   -- progress while both sides are out of reset
@@ -220,25 +241,33 @@ end;
 
 procedure clk_edge(keep_request: boolean);
 var
+  reset_edge:     boolean;
   old_ack:        boolean;
   old_ready:      boolean;
   old_level:      boolean;
   old_seen:       boolean;
   old_sync:       boolean;
   old_writing:    boolean;
-  old_init_done:  boolean;
   sampled:        boolean;
 begin
+  reset_edge := core_in_reset();
   old_ack := ack;
   old_ready := core_ready();
   old_level := init_level;
   old_seen := EDGE_TRIGGERED & request_seen;
   old_sync := request_sync;
   old_writing := writing;
-  old_init_done := init_done;
 
-  -- bank write sampled at this edge, the core reset gates the write enable
-  sampled := writing & (!core_reset | WRITE_NOT_GATED_BY_RESET);
+  -- every core reset leaves the initialization level set
+  if reset_edges > 0 & !reset_edge then
+    assert init_level "core reset ended without an initialization";
+  end;
+
+  -- bank write sampled at this edge, at a reset edge too
+  sampled := writing & !(reset_edge & WRITE_DROPPED_BY_RESET);
+  if writing then
+    assert sampled "started commit write dropped by the core reset";
+  end;
   if sampled then
     assert commit_live "row written without a live commit";
     assert writing_id = commit_id "row written for an older commit";
@@ -246,11 +275,10 @@ begin
     assert !commit_in_epoch "commit written twice";
     assert !init_level "commit written during initialization";
     assert busy() "commit written while busy is clear";
-    commit_done := true;
     commit_in_epoch := true;
   end;
 
-  if core_reset then
+  if reset_edge then
     request_meta := false;
     request_sync := false;
     undefine request_meta_id;
@@ -258,39 +286,48 @@ begin
     if EDGE_TRIGGERED then
       request_seen := false;
     end;
-    ack := false;
-    undefine ack_id;
+    if !ACK_KEPT_IN_RESET then
+      ack := false;
+      undefine ack_id;
+    end;
     writing := false;
     undefine writing_id;
-    init_level := true;
-    init_done := false;
-    init_rows := INIT_ROWS;
+
+    -- The level rises at the first reset edge that samples no write enable,
+    -- so that a started commit write finishes with its own data first.
+    if !old_writing | LEVEL_RISES_AT_ONCE | WRITE_DROPPED_BY_RESET then
+      init_level := true;
+    end;
+    if init_level then
+      init_rows := INIT_ROWS;
+    end;
     commit_in_epoch := false;
   else
     -- initialization
-    if init_level then
+    if old_level then
       if init_rows > 0 then
         init_rows := init_rows - 1;
       else
         init_level := false;
-        init_done := true;
         undefine init_rows;
       end;
     end;
 
-    -- commit engine
-    if old_writing then
-      ack := true;
-      ack_id := writing_id;
-      writing := false;
-      undefine writing_id;
-    elsif !old_ack & old_sync & (old_init_done | COMMIT_DURING_INIT)
-          & (!EDGE_TRIGGERED | !old_seen) then
-      writing := true;
-      writing_id := request_sync_id;
-    elsif old_ack & !old_sync then
-      ack := false;
-      undefine ack_id;
+    -- commit engine, held while the level is set
+    if !old_level | COMMIT_DURING_INIT then
+      if old_writing then
+        ack := true;
+        ack_id := writing_id;
+        commit_acked := true;
+        writing := false;
+        undefine writing_id;
+      elsif !old_ack & old_sync & (!EDGE_TRIGGERED | !old_seen) then
+        writing := true;
+        writing_id := request_sync_id;
+      elsif old_ack & !old_sync then
+        ack := false;
+        undefine ack_id;
+      end;
     end;
     if EDGE_TRIGGERED then
       request_seen := old_sync;
@@ -306,9 +343,16 @@ begin
   end;
 
   -- reset synchronizer, asynchronous assertion
-  core_reset := rst_sync;
-  rst_sync := rst_meta;
-  rst_meta := rst_pin;
+  if !PIN_RESET then
+    core_reset := rst_sync;
+    rst_sync := rst_meta;
+    rst_meta := rst_pin;
+  end;
+  if !reset_edge then
+    reset_edges := 0;
+  elsif reset_edges < 2 then
+    reset_edges := reset_edges + 1;
+  end;
 
   assert !(init_level != old_level & sampled)
          "bank written at an edge where the initialization level changes";
@@ -340,6 +384,7 @@ startstate "both resets released, core initialized"
   rst_meta := false;
   rst_sync := false;
   core_reset := false;
+  reset_edges := 0;
   request_meta := false;
   request_sync := false;
   undefine request_seen;
@@ -349,7 +394,6 @@ startstate "both resets released, core initialized"
   ack := false;
   writing := false;
   init_level := false;
-  init_done := true;
   undefine init_rows;
 
   clk_count := 0;
@@ -367,7 +411,7 @@ startstate "both resets released, core initialized"
 
   commit_id := false;
   commit_live := false;
-  commit_done := false;
+  commit_acked := false;
   commit_in_epoch := false;
   commit_cancelled := false;
   staging_changed := false;
@@ -400,17 +444,22 @@ rule "rst_n asserted"
   !rst_pin
 ==>
   rst_pin := true;
-  rst_meta := true;
-  rst_sync := true;
-  if init_done then
+  if !PIN_RESET then
+    rst_meta := true;
+    rst_sync := true;
+  end;
+  if !init_level then
     ready_moved := true;
   end;
 end;
 
 rule "rst_n released"
-  rst_pin
+  rst_pin & (!PIN_RESET | reset_edges >= PIN_RESET_EDGES)
 ==>
   rst_pin := false;
+  if !init_level then
+    ready_moved := true;
+  end;
 end;
 
 -- ---------------------------------------------------------------------------
