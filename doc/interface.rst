@@ -187,8 +187,11 @@ After ``rst_n`` is released the core initializes for 256 cycles, and then
 high at edge 263: two synchronizer edges, the retiming flop, one edge to
 start the first write, 256 writes, one edge for the initialization level to
 fall and one for the ready register. With ``test_mode`` high the core reset
-follows the ``rst_n`` pin, and ready is set by edge 259. A request is
-accepted in the first cycle that ``req<p>_ready`` is high.
+follows the ``rst_n`` pin, and ready is set by edge 259. In test mode
+``rst_n`` must stay low for at least two ``clk`` edges, or a core reset whose
+only edge samples a commit write leaves out the initialization
+(section 5.4 of the specification). A request is accepted in the first cycle
+that ``req<p>_ready`` is high.
 
 The ``rst_n`` level closes every port at once. ``req<p>_ready`` and
 ``rsp<p>_valid`` each pass through one gate on ``rst_n`` and fall without a
