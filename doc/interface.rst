@@ -193,12 +193,13 @@ only edge samples a commit write leaves out the initialization
 (section 5.4 of the specification). A request is accepted in the first cycle
 that ``req<p>_ready`` is high.
 
-The ``rst_n`` level closes every port at once. ``req<p>_ready`` and
-``rsp<p>_valid`` each pass through one gate on ``rst_n`` and fall without a
-clock edge when ``rst_n`` is asserted, while release stays synchronous. They
-stay low at every ``clk`` edge while ``rst_n`` is low and until the
-initialization ends, so no request is accepted and no result is offered from
-logic in reset. The constraints bound the path from ``rst_n`` to these ports
+Asserting ``rst_n`` closes every port at once. ``req<p>_ready`` and
+``rsp<p>_valid`` each pass through one gate on the second stage of the reset
+synchronizer, which ``rst_n`` clears without a clock edge and which is
+released two ``clk`` edges after ``rst_n``. A pulse on ``rst_n`` between two
+edges therefore closes the ports too. They stay low at every ``clk`` edge
+from the fall of ``rst_n`` until the initialization ends, so no request is
+accepted and no result is offered from logic in reset. The constraints bound the path from ``rst_n`` to these ports
 by one ``clk`` period less their output budget (420 ps for requests, 470 ps
 for results), so they are low at the attached logic within one ``clk``
 period of the fall. A request accepted before the

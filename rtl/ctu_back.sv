@@ -7,7 +7,7 @@ module ctu_back #(
 ) (
   input  logic        clk,
   input  logic        core_rst_n,
-  input  logic        rst_n,
+  input  logic        port_enable,
   input  logic        scan_en,
 
   // Tag queue write from the ingress register
@@ -85,7 +85,6 @@ module ctu_back #(
   logic                                     head_valid;
   logic                                     output_load;
   logic                                     valid_q;
-  logic                                     taken;
 
   for (genvar entry = 0; entry < ORDER_DEPTH; entry++) begin : g_entry
     logic                    result_clk;
@@ -128,12 +127,11 @@ module ctu_back #(
     end
   end
 
-  // The rst_n level closes the port at once, ahead of the synchronized core
-  // reset, so no result is offered or taken from logic in reset.
-  assign rsp_valid   = valid_q & rst_n;
-  assign taken       = rsp_ready & rst_n;
+  // The port closes as soon as rst_n is asserted, ahead of the synchronized
+  // core reset, so no result is offered from logic in reset.
+  assign rsp_valid   = valid_q & port_enable;
   assign head_valid  = |(result_valid & read_pointer);
-  assign output_load = head_valid & (~valid_q | taken);
+  assign output_load = head_valid & (~valid_q | rsp_ready);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -163,7 +161,7 @@ module ctu_back #(
   // The payload also loads from an empty buffer, which keeps the late
   // rsp_ready one gate from its 64 enables. The valid bit qualifies it.
   always_ff @(posedge clk) begin
-    if (~valid_q | taken) begin
+    if (~valid_q | rsp_ready) begin
       {rsp_status, rsp_paddr} <= head_result;
       rsp_tag                 <= head_tag;
     end
@@ -174,8 +172,8 @@ module ctu_back #(
       valid_q     <= 1'b0;
       slot_return <= 1'b0;
     end else begin
-      valid_q     <= head_valid | (valid_q & ~taken);
-      slot_return <= valid_q & taken;
+      valid_q     <= head_valid | (valid_q & ~rsp_ready);
+      slot_return <= valid_q & rsp_ready;
     end
   end
 

@@ -7,7 +7,7 @@ module ctu_front #(
 ) (
   input  logic        clk,
   input  logic        core_rst_n,
-  input  logic        rst_n,
+  input  logic        port_enable,
   input  logic        scan_en,
   input  logic        core_ready,
 
@@ -53,10 +53,11 @@ module ctu_front #(
   logic [15:0] ingress_len;
   logic [2:0]  ingress_op;
 
-  // The rst_n level closes the port at once, ahead of the synchronized core
-  // reset, so no transfer is taken while the logic behind it is in reset.
-  assign req_ready = ready_q & rst_n;
-  assign accept    = req_valid & req_ready;
+  // The port closes as soon as rst_n is asserted, ahead of the synchronized
+  // core reset. A request taken inside in those cycles is cleared by that
+  // reset before it can reach the result port, and rst_n reaches no flop.
+  assign req_ready = ready_q & port_enable;
+  assign accept    = req_valid & ready_q;
 
   // Payload taken every cycle, qualified by the valid bit
   always_ff @(posedge clk) begin

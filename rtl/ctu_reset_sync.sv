@@ -6,7 +6,8 @@ module ctu_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic core_rst_n
+  output logic core_rst_n,
+  output logic port_enable
 );
 
   logic sync_stage1_q;
@@ -31,5 +32,10 @@ module ctu_reset_sync (
   end
 
   assign core_rst_n = test_mode ? rst_n : core_reset_n_q;
+
+  // The ports close with the asynchronous clear of the second stage, so a
+  // pulse on rst_n between two edges closes them too, and open two edges
+  // after release, when the core is held in reset by then.
+  assign port_enable = sync_stage2_q;
 
 endmodule

@@ -139,6 +139,7 @@ module kahayan_ctu #(
   logic         core_rst_n;
   logic         core_ready;
   logic         core_ready_async;
+  logic         port_enable;
   logic         commit_req;
   logic         commit_type;
   logic [2:0]   commit_bank;
@@ -154,10 +155,11 @@ module kahayan_ctu #(
   logic [255:0] page_wdata;
 
   ctu_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .core_rst_n (core_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .core_rst_n  (core_rst_n),
+    .port_enable (port_enable)
   );
 
   ctu_ahb_slave u_ahb_slave (
@@ -228,7 +230,7 @@ module kahayan_ctu #(
     ) u_front (
       .clk                    (clk),
       .core_rst_n             (core_rst_n),
-      .rst_n                  (rst_n),
+      .port_enable            (port_enable),
       .scan_en                (scan_en),
       .core_ready             (core_ready),
       .req_valid              (req_valid[port]),
@@ -419,7 +421,7 @@ module kahayan_ctu #(
     ) u_back (
       .clk               (clk),
       .core_rst_n        (core_rst_n),
-      .rst_n             (rst_n),
+      .port_enable       (port_enable),
       .scan_en           (scan_en),
       .ingress_valid     (ingress_valid[port]),
       .ingress_tag       (ingress_tag[port]),
