@@ -307,13 +307,21 @@ xcheck-bad:
 # -----------------------------------------------------------------------------
 # Sign-off and CI
 # -----------------------------------------------------------------------------
-# The floorplan check also holds the routed design to the scan and layer targets
+# The floorplan check also holds the routed design to the scan and layer
+# targets. A repeat from a clean checkout runs with SIGNOFF_FLAGS empty, so
+# that sign-off's record check holds it to the recorded figures; a release
+# runs with --release.
+SIGNOFF_FLAGS ?= --record
+
 signoff: gds views
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(OUT)/final.def
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory clock-report
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --record
+	$(MAKE) --no-print-directory delay-cells
+	$(MAKE) --no-print-directory assertion-runs
+	$(MAKE) --no-print-directory mutant-proof mutant-proof-bad
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 
 # Constraints and taps on the placed design, before routing
 signoff-early: $(OUT)/5_detail_place.def
