@@ -67,8 +67,7 @@ set reset_async_loads [get_cells {u_reset_sync.sync_stage1_q* u_reset_sync.sync_
 set_max_delay 943.0 -ignore_clock_latency -from $reset_input -to $reset_async_loads
 set_false_path -hold -from $reset_input -to $reset_async_loads
 
-# rst_n also closes the request and result ports, through the clear of the
-# synchronizer's second stage. Here those paths are timed as clk paths from
+# rst_n also closes the request and result ports through two gates. Here those paths are timed as clk paths from
 # the input budget above, which is tighter than the functional bound.
 
 # -----------------------------------------------------------------------------

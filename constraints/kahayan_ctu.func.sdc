@@ -45,9 +45,8 @@ source [file join $here interfaces.sdc]
 set_max_delay 943.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# rst_n also closes the request and result ports through the asynchronous
-# clear of the synchronizer's second stage and one gate each, ahead of the
-# synchronized core reset. The bound less the output budget leaves the ports
+# rst_n also closes the request and result ports through two gates, ahead of
+# the synchronized core reset. The bound less the output budget leaves the ports
 # quiet at the attached logic within one core period of rst_n falling.
 set quiet_ports [get_ports {req*_ready rsp*_valid}]
 set_max_delay 943.0 -ignore_clock_latency -from [get_ports rst_n] -to $quiet_ports

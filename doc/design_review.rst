@@ -98,6 +98,36 @@ R2-5   Inject bits without reset make ordinary commits  Moderate  ``CONTROL`` re
        store bad parity                                           with a commit has no reset
 =====  ===============================================  ========  ==================================================  ============================  ========
 
+1.3 Implementation review
+-------------------------
+
+The landed repository at ``ORDER_DEPTH`` = 16 was read again after sign-off.
+The findings of that reading are listed below, each with the change or run
+that settles it.
+
+=====  ===============================================  ========  ==================================================  ============================  ========
+ID     Failing case                                     Severity  Fix or reason for none                              Test or run                   State
+=====  ===============================================  ========  ==================================================  ============================  ========
+R3-1   7,120 delay cells (14% of the routed cells)      Moderate  Delay cells barred outside hold repair; hold        ``make delay-cells``, run 13  passes
+       with no budget by endpoint, mode or corner                 repair mends only ends under the 5 ps margin; the
+                                                                  routed repair round closes at that margin
+R3-2   RTL assertions fire before the core reset when   Minor     Each assertion is held off until its own clk-       ``make assertion-runs`` and   passes
+       a simulation starts every flop at one                      domain reset has been seen                          planted faults
+R3-3   The commit model drops a write that meets a      Moderate  One rule in the specification (section 5.4), the    ``make model``; bench          passes
+       core reset, the RTL finishes and repeats it                model follows the RTL; two reset edges in test      ``resets`` cases B and C
+                                                                  mode, where the model found a one-edge reset that
+                                                                  skips the initialization
+R3-4   Mutant 90 survives with no proof of its          Minor     None in the design. A proof from the AHB reset      ``make mutant-proof`` and     proved
+       equivalence                                                shows every output of the AHB slave unchanged       ``mutant-proof-bad``
+R3-5   A port accepts a request or offers a result at   Serious   ``req<p>_ready`` and ``rsp<p>_valid`` are gated by  Bench ``resets``: six phases  passes
+       the first two clk edges after ``rst_n`` falls              the reset synchronizer's second stage, cleared by   of the clk cycle, on the RTL
+                                                                  ``rst_n`` at once; path bounded in the constraints  and both netlists
+=====  ===============================================  ========  ==================================================  ============================  ========
+
+R3-4 stays a survivor in sign-off's count, since sign-off's own proof starts
+from zeros and without a reset. From a power-up count of 1 the mutant counts
+to 8 where the design stops at 0, so the proof holds only from an AHB reset.
+
 2 Runs
 ======
 

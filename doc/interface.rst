@@ -194,10 +194,11 @@ only edge samples a commit write leaves out the initialization
 that ``req<p>_ready`` is high.
 
 Asserting ``rst_n`` closes every port at once. ``req<p>_ready`` and
-``rsp<p>_valid`` each pass through one gate on the second stage of the reset
-synchronizer, which ``rst_n`` clears without a clock edge and which is
-released two ``clk`` edges after ``rst_n``. A pulse on ``rst_n`` between two
-edges therefore closes the ports too. They stay low at every ``clk`` edge
+``rsp<p>_valid`` are gated by the ``rst_n`` level and by the second stage of
+the reset synchronizer, which ``rst_n`` clears without a clock edge and
+which is released two ``clk`` edges after ``rst_n``. A pulse on ``rst_n``
+between two edges therefore keeps the ports closed until the core reset has
+acted. They stay low at every ``clk`` edge
 from the fall of ``rst_n`` until the initialization ends, so no request is
 accepted and no result is offered from logic in reset. The constraints bound the path from ``rst_n`` to these ports
 by one ``clk`` period less their output budget (420 ps for requests, 470 ps

@@ -330,9 +330,10 @@ without delivering them, holds ``req<p>_ready`` and ``rsp<p>_valid`` low, and
 restarts the initialization. The retiming flop takes the asserted reset at
 the first ``clk`` edge after ``rst_n`` falls, and the core's flops reset at
 the second. The ports do not wait for these edges: ``req<p>_ready`` and
-``rsp<p>_valid`` are each gated by the second stage of the synchronizer,
-which ``rst_n`` clears asynchronously, so they fall when ``rst_n`` falls and
-no transfer is accepted or offered at any edge from then on. A request that
+``rsp<p>_valid`` are each gated by the ``rst_n`` level and by the second
+stage of the synchronizer, which ``rst_n`` clears asynchronously, so they
+fall when ``rst_n`` falls and no transfer is accepted or offered at any edge
+from then on. A request that
 the front end takes in those cycles, with the port already closed, and the
 result register's contents are cleared by the core reset before they can
 reach a port. Release stays synchronous, and both stay low until the

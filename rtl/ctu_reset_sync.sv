@@ -33,9 +33,10 @@ module ctu_reset_sync (
 
   assign core_rst_n = test_mode ? rst_n : core_reset_n_q;
 
-  // The ports close with the asynchronous clear of the second stage, so a
-  // pulse on rst_n between two edges closes them too, and open two edges
+  // The ports close on the rst_n level itself, a path the constraints bound,
+  // and stay closed with the second stage, so a pulse on rst_n between two
+  // edges closes them until the core reset has acted. They open two edges
   // after release, when the core is held in reset by then.
-  assign port_enable = sync_stage2_q;
+  assign port_enable = sync_stage2_q & rst_n;
 
 endmodule

@@ -53,7 +53,7 @@ reason = "the slave treats NONSEQ and SEQ alike and ignores IDLE and BUSY, so on
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous assertion into the two-flop reset synchronizer, whose second stage also closes the request and result ports, and the core-ready gate ahead of an hclk synchronizer"
+reason = "asynchronous assertion into the two-flop reset synchronizer, the gates that close the request and result ports with its second stage, and the core-ready gate ahead of an hclk synchronizer"
 
 # In shift mode test_mode takes the core reset straight from the pin, so the
 # pin reaches every core flop and the reset scheme does not apply.
