@@ -18,6 +18,7 @@ LEAK_PRICE       ?= 0.04
 
 include tools/tools.mk
 -include model/model.mk
+include handoff.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds views signoff signoff-early ci-flow \

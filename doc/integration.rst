@@ -6,30 +6,117 @@
 Kahayan-CTU integration notes
 ===============================
 
-1 Hand-off views
-================
+1 Hand-off package
+==================
 
-The block is handed over as one flat hard macro. ``make views`` builds the
-views below into ``build/kahayan_ctu/views`` from the routed database, and
-``make gds`` builds the layout.
+The block is handed over as one flat hard macro. After ``make signoff``,
+``make handoff`` builds the package into ``build/kahayan_ctu/handoff`` from
+the routed database, the views and the sign-off run. It takes only a sign-off
+run that passed and that judged the same DEF and GDS, checks the abstract and
+the timing models (section 1.2), and writes the manifest last, so a package
+with a manifest has passed both checks. The package is never committed.
 
-==============================  ===============================================
-View                            File
-==============================  ===============================================
-Layout                          ``build/kahayan_ctu/final.gds``
-Abstract                        ``kahayan_ctu.lef``
-Timing models, SS, TT and FF    ``kahayan_ctu.ss.lib``, ``.tt.lib``, ``.ff.lib``
-Netlist                         ``kahayan_ctu.v``
-Parasitics                      ``kahayan_ctu.spef``
-Constraints                     ``kahayan_ctu.sdc``
-Pin order                       ``flow/kahayan_ctu/pin_order.txt``
-==============================  ===============================================
+1.1 Contents
+------------
 
-Each timing model is written in a session with only its own corner loaded,
-from constraints without ``set_driving_cell``, so that the fast model carries
-the fast clock-to-output delays and no port driver is counted into its arcs.
-Paths through the SRAMs rest on their typical-only views, so every model arc
-that touches an SRAM is an estimate.
+The files of the package and their sources are listed below. The names of
+the views start with ``kahayan_ctu``, a corner is ``ss``, ``tt`` or ``ff``,
+and a mode is ``func`` (functional) or ``shift`` (scan shift).
+
+=========================  ========================================================
+File                       Content and source
+=========================  ========================================================
+``.odb``                   Routed database in the router's own form (``9_finish.odb``)
+``.def``                   Routed layout as DEF (``final.def``)
+``.gds``                   Layout with the cells merged in (``final.gds``)
+``.lef``                   Abstract, from ``make views``
+``.v``                     Final netlist without fill, tap and decap cells, from
+                           ``make views``
+``.<corner>.spef``         Parasitics of the sign-off run at the corner. The kit has
+                           one set of extraction rules, so the three files are equal.
+``.<corner>.lib``          Timing model, from a session of its own with the routed
+                           database and the corner's sign-off parasitics
+``.<mode>.sdc``            Constraints of the mode, written from the routed design
+``.pins.csv``              Pin table, from the routed DEF
+``.latency.csv``           Latency per bank and port, from the sign-off run's bench
+                           log of the ``latency`` run
+``signoff_report.json``    The sign-off run's report, with its verdict and figures
+``manifest.json``          Commit, state of the work tree, sign-off verdict and end
+                           time, and the size and SHA-256 of every file
+``SHA256SUMS``             The same checksums, for ``sha256sum -c``
+=========================  ========================================================
+
+Each timing model is written with only its own corner loaded, from the
+constraints without ``set_driving_cell``, so that the fast model carries the
+fast clock-to-output delays and no port driver is counted into its arcs. The
+models are written from sign-off's parasitics rather than the flow's, because
+the flow's extraction leaves out the via resistances that sign-off uses, and
+models from it missed sign-off's port slack by up to 12 ps. Each model's area
+is the die's, 48,600.7 um\ :sup:`2`. The clock-to-output tables hold
+delays without derates, which the chip applies as for any cell. Paths through
+the SRAMs rest on their typical-only views, so every model arc that touches an
+SRAM is an estimate.
+
+The constraints of both modes are read with all three corners loaded. Each
+port budget then counts from the register nearest the mean clock arrival at
+every corner, which is named in the file. Sign-off chooses its register at
+each corner alone. Timed at SS with the packaged functional constraints, every
+output's slack was within 0.6 ps of sign-off's. Inputs and the other corners
+were not compared.
+
+The pin table holds one row per pin (edge, position along the edge from 1,
+pin, direction, layer, and the centre in um). Pins are counted from north to
+south on the west and east edges and from west to east on the north edge.
+
+1.2 Checks of the views
+-----------------------
+
+``make handoff`` runs the two checks below on the package. Each fails on a
+missing file, and each has a target that damages a copy and must see the
+check fail.
+
+==================  ============================================================
+Check               What must hold
+==================  ============================================================
+``check-lef``       The abstract's size equals the routed die. Every port of
+                    the netlist is a pin with the netlist's direction, on the
+                    edge and layer that the pin order gives, in the listed
+                    order along the edge, with the shape of the routed DEF.
+                    Every routed wire, patch and via of each layer lies under
+                    that layer's obstructions.
+``check-liberty``   Each model has every port with its direction, ``clk`` and
+                    ``hclk`` as clock pins, and the die's area. At SS the
+                    setup arcs of the request inputs and the clock-to-output
+                    arcs of the result outputs, and at FF the hold arcs and the
+                    early clock-to-output arcs, give the port slack of a
+                    timing run of the routed layout within 6 ps. That run must
+                    give sign-off's worst setup slack at SS and worst hold
+                    slack at FF within 1 ps.
+==================  ============================================================
+
+Sign-off reports the slack of every output but lists only each endpoint's
+worst path, so the slack of an input is not in its reports. The timing run of
+``check-liberty`` therefore times the packaged layout in the router, one
+session per corner, with sign-off's parasitics and the committed constraints.
+The models are compared at the required time of an input and the arrival at an
+output, which do not depend on the register that the port budgets count from.
+
+The tolerance of 6 ps covers two effects. A model is written with an ideal
+input ramp at its pins, where sign-off drives each port through the
+constraints' driving cell into the port's wire. On the longest port wires
+(28 fF, 120 ps slew at the pin) the tables are also read between their 80 and
+160 ps points. On the layout of run 09 the largest differences were
+5.0 ps (setup, ``req1_tag[7]``), 1.2 ps (clock to output), 4.3 ps (hold) and
+0.5 ps (early clock to output).
+
+The damaged copies are listed below.
+
+=====================  =========================================================
+Target                 Copy that must fail
+=====================  =========================================================
+``check-lef-bad``      ``req0_valid`` and ``req0_ready`` swapped in the abstract
+``check-liberty-bad``  The setup of ``req0_valid`` 20 ps longer in the SS model
+=====================  =========================================================
 
 2 Outline and pins
 ==================
@@ -37,9 +124,11 @@ that touches an SRAM is an estimate.
 The die is 260.50 x 186.57 um with the core 2.16 um inside it. Request ports
 are on the west edge (M4), result ports on the east edge (M4), and the AHB-Lite
 port, clocks, resets and test controls on the north edge (M5). The south edge
-has no pins. Signals use M1 to M7, and M8 and M9 are left to the chip's power
-mesh, which joins the block's M9 straps (1.6 um wide, 24 um pitch, VDD and VSS
-2.6 um apart).
+has no pins. Signals use M1 to M7. The block's grid carries horizontal M8
+straps and vertical M9 straps (1.6 um wide, 24 um pitch, VDD and VSS 2.6 um
+apart), and the M9 straps are the supply pins. The abstract obstructs M1 to M9
+over the whole die, so the chip routes nothing across the block and joins its
+supply at the M9 straps.
 
 3 Clocks and latency
 ====================
@@ -85,9 +174,10 @@ cycles, and every port measures 8.
 ==================
 
 ``rst_n`` may be asserted at any time with or without ``clk``. The request
-and result ports hold ``req<p>_ready`` and ``rsp<p>_valid`` low from the
-second ``clk`` edge of the reset on, and the DMA engines and the memory
-fabric must ignore both at the first two edges. ``ahb_hresetn`` is synchronous to ``hclk``. The
+and result ports take ``req<p>_ready`` and ``rsp<p>_valid`` low as soon as
+``rst_n`` falls, through a path bounded in the constraints, and hold them low
+until the initialization ends. In test mode ``rst_n`` must stay low for at
+least two ``clk`` edges. ``ahb_hresetn`` is synchronous to ``hclk``. The
 reset behaviour of each domain alone is given in the specification, section
 5.4.
 

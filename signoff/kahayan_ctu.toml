@@ -181,3 +181,46 @@ name    = "empty_pop"
 patch   = "tests/faults/empty_pop.patch"
 command = "make assertion-runs"
 says    = "u_stage2_queue.no_empty_pop"
+
+# The project's other bad-input checks, planted in the built files
+[[fault]]
+name    = "floorplan_bad_case"
+build   = "cp tests/cases/floorplan_bad/placed.def build/kahayan_ctu/2_scan_swap.def && cp tests/cases/floorplan_bad/placed.def build/kahayan_ctu/5_detail_place.def"
+command = "make check-floorplan -o build/kahayan_ctu/2_scan_swap.def -o build/kahayan_ctu/5_detail_place.def"
+says    = "FAIL utilization"
+needs   = ["build/kahayan_ctu/2_scan_swap.def", "build/kahayan_ctu/5_detail_place.def"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/cases/scan_cut/cut_chain.py build/kahayan_ctu/views/kahayan_ctu.v 7"
+command = "make scan-sim -o build/kahayan_ctu/views/kahayan_ctu.v"
+says    = "chain 7 holds"
+needs   = ["build/kahayan_ctu/views/kahayan_ctu.v"]
+
+[[fault]]
+name    = "xcheck_valid_reset"
+build   = "python3 tests/cases/xcheck_bad/drop_valid_reset.py rtl"
+command = "make xcheck -o build/kahayan_ctu/views/kahayan_ctu.v"
+says    = "rtl: FAIL"
+needs   = ["build/kahayan_ctu/views/kahayan_ctu.v"]
+
+# The view checks judge the hand-off package, which make handoff builds after
+# a passing sign-off run, so they are planted in the release run.
+[[fault]]
+name    = "lef_pins_swapped"
+build   = "python3 tests/cases/lef_bad/swap_pins.py build/kahayan_ctu/handoff/kahayan_ctu.lef req0_valid req0_ready"
+command = "make check-lef"
+says    = "FAIL order west"
+needs   = ["build/kahayan_ctu/handoff/kahayan_ctu.def", "build/kahayan_ctu/handoff/kahayan_ctu.v"]
+release = true
+
+[[fault]]
+name    = "liberty_setup_shifted"
+build   = "python3 tests/cases/liberty_bad/shift_setup.py build/kahayan_ctu/handoff/kahayan_ctu.ss.lib req0_valid 20"
+command = "make check-liberty"
+says    = "FAIL ss setup, request inputs"
+needs   = ["build/kahayan_ctu/handoff/kahayan_ctu.odb", "build/kahayan_ctu/handoff/kahayan_ctu.ss.lib",
+           "build/kahayan_ctu/handoff/kahayan_ctu.tt.lib", "build/kahayan_ctu/handoff/kahayan_ctu.ff.lib",
+           "build/kahayan_ctu/handoff/kahayan_ctu.v", "build/kahayan_ctu/handoff/kahayan_ctu.func.sdc",
+           "build/kahayan_ctu/handoff/kahayan_ctu.ss.spef", "build/kahayan_ctu/handoff/kahayan_ctu.ff.spef"]
+release = true

@@ -1,0 +1,157 @@
+# =============================================================================
+# handoff.mk -- hand-off package and checks of its views
+# =============================================================================
+
+SIGNOFF_DIR       ?= $(BUILD)/signoff/$(DESIGN)
+HANDOFF_DIR        = $(OUT)/handoff
+HANDOFF            = $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_CORNERS    = ss tt ff
+HANDOFF_MODES      = func shift
+MODE_SDC_DIR      ?= $(dir $(FLOW_SDC))
+VIEW_CHECK_DIR     = $(OUT)/view_checks
+
+.PHONY: handoff check-lef check-lef-bad check-liberty check-liberty-bad
+
+# $(call corner_name,ss) gives SS, sign-off's name of the corner
+corner_name = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+HANDOFF_FILES = $(HANDOFF).odb $(HANDOFF).def $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF).v \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF).$(corner).lib $(HANDOFF).$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF).$(mode).sdc) \
+                $(HANDOFF).pins.csv $(HANDOFF).latency.csv $(HANDOFF_DIR)/signoff_report.json
+
+# The views are checked before the manifest is written, so that a package
+# with a manifest has passed both checks.
+handoff: $(HANDOFF_FILES)
+	@rm -f $(HANDOFF_DIR)/manifest.json $(HANDOFF_DIR)/SHA256SUMS
+	@$(MAKE) --no-print-directory check-lef
+	@$(MAKE) --no-print-directory check-liberty
+	@python3 scripts/manifest.py --signoff $(HANDOFF_DIR)/signoff_report.json \
+	    --layout $(HANDOFF).def $(HANDOFF).gds --package $(HANDOFF_DIR)
+
+# -----------------------------------------------------------------------------
+# Sign-off run
+# -----------------------------------------------------------------------------
+# Only a passing run that judged this DEF and GDS is taken
+$(HANDOFF_DIR)/signoff_report.json: $(SIGNOFF_DIR)/report.json $(OUT)/final.def $(OUT)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	@python3 scripts/manifest.py --signoff $< --layout $(OUT)/final.def $(OUT)/final.gds
+	cp -p $< $@
+
+# -----------------------------------------------------------------------------
+# Layout and abstract
+# -----------------------------------------------------------------------------
+$(HANDOFF).odb: $(OUT)/9_finish.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF).def: $(OUT)/final.def $(OUT)/9_finish.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF).gds: $(OUT)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF).lef: $(VIEW_DIR)/$(DESIGN).lef
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF).v: $(VIEW_DIR)/$(DESIGN).v
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF).pins.csv: $(HANDOFF).def scripts/pin_table.py scripts/check_lef.py
+	python3 scripts/pin_table.py --def $< --out $@
+
+# -----------------------------------------------------------------------------
+# Parasitics, timing models and constraints
+# -----------------------------------------------------------------------------
+# Sign-off extracts with the kit's via resistances, which the technology LEF
+# lacks and the flow's extraction leaves out. The models are therefore
+# written again from sign-off's parasitics, one session a corner. Models from
+# the flow's SPEF missed sign-off's port slack by up to 12 ps.
+$(HANDOFF).%.spef: $(HANDOFF_DIR)/signoff_report.json
+	cp $(SIGNOFF_DIR)/parasitics/$(call corner_name,$*).spef $@
+
+$(HANDOFF).%.lib: $(OUT)/9_finish.odb $(HANDOFF).%.spef $(VIEW_DIR)/constraints.stamp scripts/handoff_model.tcl
+	@mkdir -p $(OUT)/logs
+	LIBERTY_CORNER=$* LIBERTY_DB=$(OUT)/9_finish.odb LIBERTY_SPEF=$(HANDOFF).$*.spef LIBERTY_FILE=$@ \
+	LIBERTY_SDC=$(VIEW_DIR)/constraints/$(notdir $(VIEW_SDC)) \
+	    $(call PNR_RUN,scripts/handoff_model.tcl,$(OUT)/logs/handoff_model_$*.log) > /dev/null \
+	    || { tail -20 $(OUT)/logs/handoff_model_$*.log; exit 1; }
+
+$(HANDOFF).%.sdc: $(OUT)/9_finish.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF).$(corner).spef) \
+                  $(SDC_FILES) scripts/mode_sdc.tcl
+	@mkdir -p $(OUT)/logs
+	MODE_DB=$(OUT)/9_finish.odb MODE_SPEF=$(HANDOFF).%s.spef MODE_SDC=$(MODE_SDC_DIR)$(DESIGN).$*.sdc MODE_FILE=$@ \
+	    $(call PNR_RUN,scripts/mode_sdc.tcl,$(OUT)/logs/handoff_sdc_$*.log) > /dev/null \
+	    || { tail -20 $(OUT)/logs/handoff_sdc_$*.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Latency
+# -----------------------------------------------------------------------------
+$(HANDOFF).latency.csv: $(HANDOFF_DIR)/signoff_report.json scripts/latency_table.py
+	python3 scripts/latency_table.py --log "$(SIGNOFF_DIR)/bench/run.test=latency.log" --out $@
+
+# -----------------------------------------------------------------------------
+# Abstract check
+# -----------------------------------------------------------------------------
+# The checks judge the package as built and build nothing: a missing file
+# fails them.
+CHECK_LEF ?= $(HANDOFF).lef
+
+check-lef:
+	@python3 scripts/check_lef.py --design $(DESIGN) --lef $(CHECK_LEF) --def $(HANDOFF).def \
+	    --netlist $(HANDOFF).v --pin-order $(BLOCK_DIR)/pin_order.txt
+
+# A copy of the abstract with two west pins swapped must fail the order check
+check-lef-bad:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@cp $(HANDOFF).lef $(VIEW_CHECK_DIR)/swapped.lef
+	@python3 tests/cases/lef_bad/swap_pins.py $(VIEW_CHECK_DIR)/swapped.lef req0_valid req0_ready
+	@if $(MAKE) --no-print-directory check-lef CHECK_LEF=$(VIEW_CHECK_DIR)/swapped.lef > $(VIEW_CHECK_DIR)/lef_bad.log; then \
+	    echo "the abstract check passed swapped pins"; exit 1; \
+	elif grep -q "^FAIL order west" $(VIEW_CHECK_DIR)/lef_bad.log; then \
+	    echo "the abstract check failed on the swapped pins, as it must"; \
+	else cat $(VIEW_CHECK_DIR)/lef_bad.log; echo "the abstract check did not finish on the swapped pins"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Timing model check
+# -----------------------------------------------------------------------------
+# Sign-off lists each endpoint's worst path, which gives the slack of every
+# output but not of every input. The router therefore times the packaged
+# layout with sign-off's parasitics and the committed constraints, one
+# session a corner. The models may differ from it by the tolerance, which
+# covers the tables' interpolation at the slow slews of long port wires and
+# the ideal input ramp that the models are written with in place of the
+# driving cell.
+CHECK_MODELS      ?= $(HANDOFF)
+LIBERTY_TOLERANCE ?= 6.0
+TIMING_TOLERANCE  ?= 1.0
+
+check-liberty:
+	@mkdir -p $(VIEW_CHECK_DIR) $(OUT)/logs
+	@for corner in ss ff; do \
+	    PORT_CORNER=$$corner PORT_DB=$(HANDOFF).odb PORT_SPEF=$(HANDOFF).$$corner.spef \
+	    PORT_SDC=$(MODE_SDC_DIR)$(DESIGN).func.sdc PORT_REPORT=$(VIEW_CHECK_DIR)/port_timing.$$corner.tsv \
+	        $(call PNR_RUN,scripts/port_timing.tcl,$(OUT)/logs/port_timing_$$corner.log) > /dev/null \
+	        || { tail -5 $(OUT)/logs/port_timing_$$corner.log; echo "the port timing run at $$corner did not finish"; exit 1; }; \
+	done
+	@python3 scripts/check_liberty.py --design $(DESIGN) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(CHECK_MODELS).$(corner).lib) \
+	    --netlist $(HANDOFF).v --lef $(HANDOFF).lef --sdc $(HANDOFF).func.sdc \
+	    --setup-timing $(VIEW_CHECK_DIR)/port_timing.ss.tsv --hold-timing $(VIEW_CHECK_DIR)/port_timing.ff.tsv \
+	    --signoff $(HANDOFF_DIR)/signoff_report.json --tolerance $(LIBERTY_TOLERANCE) --equal $(TIMING_TOLERANCE)
+
+# Copies of the models with the setup of req0_valid 20 ps longer at the slow
+# corner must fail the setup comparison
+check-liberty-bad:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF).$$corner.lib $(VIEW_CHECK_DIR)/shifted.$$corner.lib; done
+	@python3 tests/cases/liberty_bad/shift_setup.py $(VIEW_CHECK_DIR)/shifted.ss.lib req0_valid 20
+	@if $(MAKE) --no-print-directory check-liberty CHECK_MODELS=$(VIEW_CHECK_DIR)/shifted > $(VIEW_CHECK_DIR)/liberty_bad.log; then \
+	    echo "the timing model check passed a shifted setup arc"; exit 1; \
+	elif grep -q "^FAIL ss setup, request inputs" $(VIEW_CHECK_DIR)/liberty_bad.log; then \
+	    echo "the timing model check failed on the shifted setup arc, as it must"; \
+	else cat $(VIEW_CHECK_DIR)/liberty_bad.log; echo "the timing model check did not finish on the shifted setup arc"; exit 1; fi

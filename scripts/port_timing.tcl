@@ -1,0 +1,73 @@
+# =============================================================================
+# port_timing.tcl -- worst path at each port, one corner
+# =============================================================================
+
+source $::env(FLOW_DIR)/lib/common.tcl
+
+set corner $::env(PORT_CORNER)
+set spef   $::env(PORT_SPEF)
+read_technology
+read_corners [list $corner]
+read_db $::env(PORT_DB)
+
+# As at sign-off, the parasitics are read before the constraints, whose port
+# budgets look up the mean clock arrival, and again after them, so that the
+# port loads reach every net.
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(PORT_SDC)
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+set report [open $::env(PORT_REPORT) w]
+puts $report [format "worst\t%.3f\t%.3f" [worst_slack -max] [worst_slack -min]]
+
+# -----------------------------------------------------------------------------
+# Clock pins
+# -----------------------------------------------------------------------------
+# The arrival at a clock pin is read at the first cell input behind it, which
+# holds the port's driving cell and the short wire to that cell.
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set loads [get_pins -of_objects [get_nets [get_full_name $source]] -filter "direction == input"]
+        set load [lindex $loads 0]
+        puts $report [format "clock\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" [get_name $clock] [get_full_name $source] \
+            [get_property $load arrival_max_rise] [get_property $load arrival_min_rise] \
+            [get_property $source slew_max_rise] [get_property $source slew_min_rise] [get_property $clock period]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Ports
+# -----------------------------------------------------------------------------
+# Each port's worst path for each edge, with the arrival and required time at
+# the port pin. At an input they follow the driving cell.
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction ni {input output} || [sta::is_clock_src [sta::get_port_pin $port]]} {
+        continue
+    }
+    foreach analysis {max min} {
+        foreach edge {rise fall} {
+            if {$direction eq "input"} {
+                set ends [find_timing_paths -${edge}_from $port -path_delay $analysis -group_path_count 1]
+            } else {
+                set ends [find_timing_paths -${edge}_to $port -path_delay $analysis -group_path_count 1]
+            }
+            if {[llength $ends] == 0} {
+                continue
+            }
+            set end [lindex $ends 0]
+            set points [get_property $end points]
+            set point [lindex $points [expr {$direction eq "input" ? 0 : "end"}]]
+            if {[get_full_name [get_property $point pin]] ne $name} {
+                error "the worst path of $name does not hold the port"
+            }
+            puts $report [format "port\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%s" $name $direction $analysis $edge \
+                [get_property $end slack] [get_property $point arrival] [get_property $point required] \
+                [get_property $port slew_${analysis}_$edge] [get_full_name [get_property $end endpoint]]]
+        }
+    }
+}
+close $report
