@@ -23,16 +23,16 @@ kahayan_ctu,bench_peak_tpc,4
 kahayan_ctu,bench_throughput_tpc,3.219
 kahayan_ctu,bench_workload_end_ns,142856
 kahayan_ctu,bench_workload_start_ns,139084
-kahayan_ctu,cell_area_um2,9962.47
+kahayan_ctu,cell_area_um2,9798.1
 kahayan_ctu,core_area_um2,46688.1
 kahayan_ctu,die_area_um2,48600.7
-kahayan_ctu,excepted_endpoints,18551
-kahayan_ctu,exceptions,14
-kahayan_ctu,hold_slack_ns,0.007666
+kahayan_ctu,excepted_endpoints,18575
+kahayan_ctu,exceptions,15
+kahayan_ctu,hold_slack_ns,0.000933
 kahayan_ctu,max_delays_ns,0.943
 kahayan_ctu,period_ns,0.943
-kahayan_ctu,power_mw,133.551
-kahayan_ctu,setup_slack_ns,0.111861
-kahayan_ctu,synth_cells,39041
+kahayan_ctu,power_mw,133.754
+kahayan_ctu,setup_slack_ns,0.110265
+kahayan_ctu,synth_cells,38998
 kahayan_ctu,timed_endpoints,75899
-kahayan_ctu,wire_length_um,695405
+kahayan_ctu,wire_length_um,702482
