@@ -18,7 +18,6 @@ LEAK_PRICE       ?= 0.04
 
 include tools/tools.mk
 -include model/model.mk
-include handoff.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds views signoff signoff-early ci-flow \
@@ -396,3 +395,6 @@ $(OUT)/%.v: $(OUT)/%.odb $(FLOW_DIR)/lib/write_netlist.tcl
 EQUIVALENCE_NETLIST ?= $(OUT)/5_detail_place.v
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call EQUIVALENCE_RUN,$(realpath $(OUT))/equivalence,$(abspath $(EQUIVALENCE_NETLIST)))
+
+# Hand-off package, after the views that it takes
+include handoff.mk

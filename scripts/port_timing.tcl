@@ -41,7 +41,9 @@ foreach clock [all_clocks] {
 # Ports
 # -----------------------------------------------------------------------------
 # Each port's worst path for each edge, with the arrival and required time at
-# the port pin. At an input they follow the driving cell.
+# the port pin. At an input they follow the driving cell. Outputs take only
+# paths launched by a clock, since the path from rst_n to the closing gates
+# of the ports is bounded by its own exception and has no clock arc.
 foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -53,7 +55,7 @@ foreach port [get_ports *] {
             if {$direction eq "input"} {
                 set ends [find_timing_paths -${edge}_from $port -path_delay $analysis -group_path_count 1]
             } else {
-                set ends [find_timing_paths -${edge}_to $port -path_delay $analysis -group_path_count 1]
+                set ends [find_timing_paths -from [all_clocks] -${edge}_to $port -path_delay $analysis -group_path_count 1]
             }
             if {[llength $ends] == 0} {
                 continue
