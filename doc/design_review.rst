@@ -134,13 +134,20 @@ to 8 where the design stops at 0, so the proof holds only from an AHB reset.
 The state column is taken from the runs below. "Passes" means that the named
 bench run, model or layout figure passed in every run listed.
 
-- The whole sign-off runs of the routed design at ``ORDER_DEPTH`` = 16 (runs 11 and 12
-  in the run records): bench runs ``workload``, ``latency``, ``peak``,
-  ``faults``, ``backpressure``, ``ahb``, ``resets``, ``random`` (seeds 1 and
-  2) and ``model``, and the slack of every mode and corner, which times the
-  reset tree from the retiming flop (R2-2).
-- ``make model``: both Murphi models pass, the pipeline in 86 s and the
-  commit handshake in 15 s (DR-7).
+- The whole sign-off run 14 of the routed design at ``ORDER_DEPTH`` = 16:
+  bench runs ``workload``, ``latency``, ``peak``, ``faults``,
+  ``backpressure``, ``ahb``, ``resets``, ``random`` (seeds 1 and 2) and
+  ``model`` on the RTL and, from three random starts and all ones, on both
+  netlists; the slack of every mode and corner, which times the reset tree
+  from the retiming flop (R2-2) and the bound from ``rst_n`` to the ports
+  (R3-5); and the nine faults of the configuration (R3-2).
+- ``make assertion-runs``: the ``resets`` run of the RTL with every assertion
+  from all ones and three random starts (R3-2).
+- ``make model``: both Murphi models pass, the pipeline in 99 s and the
+  commit handshake in 10 s, and every model mutant is caught (DR-7, R3-3).
+- ``make mutant-proof`` passes and ``make mutant-proof-bad`` fails as it
+  must (R3-4).
+- ``make delay-cells`` on the layouts of runs 12 and 13 (R3-1).
 - The routed design of run 09: core height 182.25 um (DR-11), page banks in
   columns of three, three and two (DR-10), 48 hold cells on 36 of 3,216 SRAM
   input pins (DR-12).
@@ -148,4 +155,4 @@ bench run, model or layout figure passed in every run listed.
 DR-9 is covered by the ``resets`` run, which holds ``rsp_ready`` low from
 time 0 through both resets and checks that ``rsp_valid`` stays low, and by
 the gate-level runs of sign-off from random starts and all ones, which all
-passed on the synthesized and the routed netlist in runs 11 and 12.
+passed on the synthesized and the routed netlist in run 14.

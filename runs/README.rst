@@ -18,6 +18,9 @@ edges over the real track capacity, ``drc`` the router's violations, and
 commit is the one whose files made the run, with ``+`` where changes that
 were committed later were on top of it.
 
+Rows of stage ``signoff`` hold the sign-off command's own slack, over both
+modes and every corner, where the other rows hold the flow's.
+
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the figures of each recorded whole run.
 

@@ -11,40 +11,45 @@ The block is one flat level, `kahayan_ctu`, in ASAP7 at 943 ps (1.06 GHz),
 with eight 256x128 descriptor SRAMs, eight 64x256 page-cache SRAMs and about
 50,000 standard cells.
 
-![Routed layout](runs/images/run-09-routed.png)
+![Routed layout](runs/images/run-14-routed.png)
 
 ## Targets and results
 
-The figures below come from commit `13358e4` (the layout of run 09 and the
-whole sign-off runs 11 and 12 in `runs/`). Paths through the SRAMs rest on
+The figures below come from commit `42e5b24` (the whole sign-off run 14 in
+`runs/`, recorded in `runs/signoff.csv`). Paths through the SRAMs rest on
 their typical-only timing views, so every slack that touches an SRAM is an
 estimate.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 943 ps, slack >= 0 | 111.9 ps (func, SS); 195.3 ps (shift, SS) |
-| Hold at SS and FF, both modes | slack >= 0 | 7.7 ps (FF), 15.5 ps (SS), both modes |
+| Core clock, setup at SS with 5% OCV, both modes | 943 ps, slack >= 0 | 110.3 ps (func, SS); 167.8 ps (shift, SS) |
+| Hold at SS and FF, both modes | slack >= 0 | 0.9 ps (FF), 9.1 ps (SS), both modes |
 | Sustained throughput, workload run | >= 2.5 per cycle | 3.219 per cycle |
 | Peak throughput | 4 per cycle | 4.0 per cycle, burst of 16 per port |
 | Latency without contention | <= 12 cycles | 8 cycles |
-| Latency spread over all banks | identical | 0 cycles (8 from every bank) |
-| SLVT share | <= 35% of cells | 1.1% |
+| Latency spread over all banks | identical | 0 cycles (8 from every bank and port) |
+| SLVT share | <= 35% of cells | 3.4% (flow report of the routed design) |
 | Utilization at placement start | 46% | 45.8% |
-| Static IR drop per rail | <= 3% | 2.01% VDD, 1.96% VSS |
-| Standard cells | about 50,000 | 50,801 after routing (39,057 after synthesis) |
-| Outline, aspect | about 1.4:1 | 260.50 x 186.57 um die, 256.18 x 182.25 um core, 1.41 |
-| DRC and LVS | no error beyond a stock block's | DRC and LVS pass (0 shorts, 0 of 55,463 nets open) |
+| Static IR drop per rail | <= 3% | 2.00% VDD, 1.97% VSS |
+| Standard cells | about 50,000 | 47,212 after routing: 44,397 logic, 1,203 delay and hold cells, 1,612 clock tree (39,014 after synthesis) |
+| Outline, aspect | about 1.4:1, die at most 48,601 um2 | 260.50 x 186.57 um die (48,600.7 um2), 256.18 x 182.25 um core, 1.41 |
+| DRC and LVS | no error beyond a stock block's | DRC and LVS pass (0 shorts, 0 of 51,875 nets open) |
 
 ## Status
 
 The whole sign-off run of the routed block in both modes at every corner
-(runs 11 and 12) ends in **SIGNOFF PASS**, with the project's own checks passing in
+(run 14) ends in **SIGNOFF PASS**, with the project's own checks passing in
 the same `make signoff`: the floorplan and scan check, the scan shift
 simulation through all twenty chains, the four-state reset check on the RTL
-and the routed netlist, and the clock report. Nothing stands in a pending
-list. The figures that rest on the SRAMs' typical-only timing views, and the
-power and IR drop, which take the SRAM power from the requirements, are
-estimates.
+and the routed netlist, the clock report, the delay-cell report, the RTL
+assertion runs from all-ones and random starts, and the proof of the
+surviving mutant. Every project check with a bad input stands as a fault of
+the sign-off configuration, and the nine faults fail their checks as they
+must. Nothing stands in a pending list. The figures that rest on the SRAMs'
+typical-only timing views, and the power and IR drop, which take the SRAM
+power from the requirements, are estimates. `make handoff` builds the
+hand-off package from the recorded layout and passes both of its view checks
+(see `doc/integration.rst`).
 
 Closed:
 
@@ -59,34 +64,49 @@ Closed:
   in control logic)
 - Scan shift through every chain, the four-state reset check, the Murphi
   models of the port pipeline and the commit handshake
-- Every finding of the design review has its test (`doc/design_review.rst`)
+- The request and result ports close as soon as `rst_n` is asserted; the
+  bench checks every edge in reset at six phases of the clock (run 14)
+- Delay cells by endpoint class, mode and corner (`make delay-cells`): 1,203
+  against 7,120 before (run 13)
+- Every finding of the design review has its test (`doc/design_review.rst`,
+  including the implementation review R3-1 to R3-5)
 
 Open:
 
-- One mutant survives within the bars: bit 3 of the AHB settling count's
-  decrement inverted. From every AHB reset it counts eight non-zero cycles,
-  as the design does, so no test from a reset tells it apart (run 12).
-- The RTL assertions on slot and queue overrun and on the initialization
-  level fire at the first `clk` edges when a simulation starts every flop
-  at one, before the core reset has arrived. The bench itself passes from
-  such starts, and the netlists carry no assertions.
-- `req<p>_ready` and `rsp<p>_valid` are defined from the second `clk` edge of
-  a core reset, not from the `rst_n` pin itself; a request taken at the first
-  two edges is dropped. The interface description states this.
+- One mutant survives sign-off's count within the bars: bit 3 of the AHB
+  settling count's decrement inverted. `make mutant-proof` proves that it
+  changes no output of the AHB slave in any cycle after an AHB reset, but not
+  from a power-up without a reset, which is where sign-off's own proof starts.
+- Hold at FF is met by 0.9 ps, on a scan input port (`scan_in[10]`). Hold
+  repair now closes at a 5 ps margin on the flow's extraction, and sign-off's
+  timing of that port path is about 4 ps tighter. It passes; the margin left
+  is small.
+- In test mode a core reset must last at least two `clk` edges: the commit
+  model showed that a one-edge reset which samples a commit write leaves out
+  the initialization. The interface description states the rule; the RTL is
+  unchanged.
 - The IR drop assumes the chip's bumps at 48 um in each direction with 16 um
   pads over the block's M9 straps; the chip's own drop adds to it.
-- The model of the commit handshake drops a commit write that meets a core
-  reset, while the RTL finishes it and writes it again; the RTL's form is
-  checked by an assertion in simulation only.
+- The Liberty models of `make views` are written from the flow's extraction,
+  which lacks the via resistances that sign-off uses; the hand-off package
+  writes its models from sign-off's parasitics instead.
 
 ## RTL freeze
 
 The RTL is frozen at commit `020caba`, which set `ORDER_DEPTH` to 16. The
 outline is fixed with it: die 260.50 x 186.57 um, core 256.18 x 182.25 um
 (2.16 um margin), with a measured utilization of 45.8% at placement start
-(`build/kahayan_ctu/reports/placement_start.rpt`, run 09). From this commit
-on, an RTL change needs a report, a review finding or a failing test that
-calls for it, and coverage runs in CI.
+(`build/kahayan_ctu/reports/placement_start.rpt`). The die area joins the
+locked limits as a goal of at most 48,601 um2. From this commit on, an RTL
+change needs a report, a review finding or a failing test that calls for it,
+and coverage runs in CI.
+
+One RTL change followed the freeze, with implementation review finding R3-5
+as its reason: `req<p>_ready` and `rsp<p>_valid` are gated by the `rst_n`
+level and by the reset synchronizer's second stage, so no port accepts or
+offers a transfer while the logic behind it is in reset, and the RTL
+assertions are held off until their domain's reset has been seen (R3-2).
+The outline, the macro places and the pin order did not change.
 
 ## Using the repository
 
@@ -98,11 +118,16 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups, the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design |
+| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups, the assertion runs and the mutant proof, the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design |
 | `make gds views` | The flow to GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/kahayan_ctu` |
 | `make signoff` | The whole rebuild, the project's own checks and the sign-off run |
 | `make scan-sim`, `make xcheck` | Scan shift through every chain, and the four-state reset check, on the routed netlist |
 | `make clock-report` | Insertion delay and skew of each clock at each corner |
+| `make delay-cells` | The delay and hold cells of the routed design by endpoint class, binding mode and corner, and inserting repair |
+| `make assertion-runs` | The `resets` run of the RTL with every assertion, from all ones and three random starts |
+| `make mutant-proof` | The proof from the AHB reset that the surviving mutant changes no output (`mutant-proof-bad` is its failing case) |
+| `make handoff` | The hand-off package in `build/kahayan_ctu/handoff`, after a passing sign-off run, with the abstract and timing-model checks (`check-lef`, `check-liberty`, and their `-bad` cases) |
+| `make signoff SIGNOFF_FLAGS=` | A repeat without recording, held to `runs/signoff.csv` by sign-off's record check |
 | `make model` | The Murphi models of the port pipeline and the commit handshake (outside CI) |
 
 The documents are in `doc/`: the specification, the interface description,
