@@ -307,13 +307,15 @@ xcheck-bad:
 # -----------------------------------------------------------------------------
 # Sign-off and CI
 # -----------------------------------------------------------------------------
-# The floorplan check also holds the routed design to the scan and layer
+# The floorplan check holds the placed design, whose DEF the floorplan fault
+# of sign-off plants in, and the routed design to the scan and layer
 # targets. A repeat from a clean checkout runs with SIGNOFF_FLAGS empty, so
 # that sign-off's record check holds it to the recorded figures; a release
 # runs with --release.
 SIGNOFF_FLAGS ?= --record
 
 signoff: gds views
+	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(OUT)/final.def
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xcheck
