@@ -78,3 +78,25 @@ the die's size, all 748 ports in the pin order on their edges and layers,
 and obstructions over every routed layer. The timing models agree with the
 timing of the packaged layout within 6 ps (worst 5.6 ps on a request input's
 setup at SS, 4.2 ps on its hold at FF).
+
+The repeat ran ``make signoff SIGNOFF_FLAGS=`` in a fresh clone with an
+empty ``build/`` and an empty ``HOME``, at 8 threads as the recorded run.
+The first repeat, at commit ``c21673c``, passed every check and the record
+check but failed the floorplan fault: its clean command found no placed DEF,
+which only CI had built. ``make signoff`` now checks the placed floorplan
+too, and the second repeat at commit ``91ad49b``, in the same clone, ended
+as below.
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 24 s
+   PASS  record       39 of 39 items passed, 0 s
+   SIGNOFF PASS kahayan_ctu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   manifest: commit 91ad49b9218a, tree clean
+   LEF CHECK PASS
+   LIBERTY CHECK PASS
+
+The clone lies outside the project's folder, where the locked files are not
+found, so the lock check had nothing to judge there; it passed in the
+recorded run. The record check held every main figure of the rebuild to
+``runs/signoff.csv``.
