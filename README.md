@@ -91,6 +91,35 @@ Open:
   which lacks the via resistances that sign-off uses; the hand-off package
   writes its models from sign-off's parasitics instead.
 
+## Release 1.0
+
+Release 1.0 is commit `91ad49b`. Its layout is the one recorded in run 14
+(commit `42e5b24`), rebuilt from a fresh clone with an empty `build/`, where
+`make signoff SIGNOFF_FLAGS=` passed with every figure within the record
+check, `make handoff` built the package and passed its view checks, and
+`signoff run signoff/kahayan_ctu.toml --release` passed with the nine faults
+of the configuration (run 15). Later commits change only documents and run
+records.
+
+`make handoff` builds the package into `build/kahayan_ctu/handoff`: the
+routed database and DEF, the GDS, the LEF abstract, the final netlist, the
+SPEF of each sign-off corner, Liberty at SS, TT and FF, the `func` and
+`shift` constraints written from the routed design, the pin table of the
+west, north and east edges, the latency per bank and port (8 cycles from
+every bank to every port), and a manifest with the commit, the sign-off run
+and a checksum of each file. `doc/integration.rst` lists where each file
+comes from. The package is built, never committed.
+
+Signed off: every check of sign-off in both modes at SS, TT and FF, with the
+project's own checks and their faults. Estimates: every path and model arc
+through an SRAM, since the SRAMs have typical-only timing views; the power,
+which takes the SRAM power from the requirements; and the IR drop, which
+also rests on an assumed bump map. Open, with their reasons, are the items
+of the Status section: the mutant that sign-off counts as a survivor but
+`make mutant-proof` proves equal from the AHB reset, the 0.9 ps hold margin
+at FF, the two-edge rule for a core reset in test mode, the chip's share of
+the IR drop, and the flow's own Liberty views, which the package replaces.
+
 ## RTL freeze
 
 The RTL is frozen at commit `020caba`, which set `ORDER_DEPTH` to 16. The
