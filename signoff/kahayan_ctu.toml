@@ -160,25 +160,25 @@ VSS = [["M9",  30.16,  18.0], ["M9",  30.16,  22.0], ["M9",  30.16,  26.0], ["M9
 # Each RTL assertion fails once on a planted fault in the assertion runs
 [[fault]]
 name    = "slot_overrun"
-patch   = "tests/faults/slot_overrun.patch"
+patch   = "tests/cases/faults/slot_overrun.patch"
 command = "make assertion-runs"
 says    = "u_front.no_slot_overrun"
 
 [[fault]]
 name    = "init_level_early"
-patch   = "tests/faults/init_level_early.patch"
+patch   = "tests/cases/faults/init_level_early.patch"
 command = "make assertion-runs"
 says    = "u_maint.init_level_steady"
 
 [[fault]]
 name    = "status_bit2"
-patch   = "tests/faults/status_bit2.patch"
+patch   = "tests/cases/faults/status_bit2.patch"
 command = "make assertion-runs"
 says    = "u_stage2.no_status_bit2"
 
 [[fault]]
 name    = "empty_pop"
-patch   = "tests/faults/empty_pop.patch"
+patch   = "tests/cases/faults/empty_pop.patch"
 command = "make assertion-runs"
 says    = "u_stage2_queue.no_empty_pop"
 
