@@ -65,5 +65,17 @@ sign-off and setup at SS 0.6 ps tighter, within its 1 ps bound. The
 TT models were checked for their ports, clock pins and area only.
 
 The clone lies outside the project's folder, so the lock check found no
-locked files there and had nothing to judge; it passed in run 14, which ran
-in the project's folder.
+locked files there and had nothing to judge. The same release run in the
+project's folder, at commit ``151df9d`` on the layout of run 14, judged it
+too:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   SIGNOFF PASS kahayan_ctu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+After the release the fault patches moved from ``tests/faults`` to
+``tests/cases/faults``, where the requirements keep test inputs written
+here. Sign-off's fault check alone then passed the seven faults, and the two
+release faults passed in a copy of the configuration with the release flag
+off. No whole release run was repeated after the move.

@@ -98,8 +98,10 @@ Release 1.0 is commit `91ad49b`. Its layout is the one recorded in run 14
 `make signoff SIGNOFF_FLAGS=` passed with every figure within the record
 check, `make handoff` built the package and passed its view checks, and
 `signoff run signoff/kahayan_ctu.toml --release` passed with the nine faults
-of the configuration (run 15). Later commits change only documents and run
-records.
+of the configuration (run 15). The same release run in the project's folder
+also passed the lock check. Later commits change documents and run records,
+and move the fault patches to `tests/cases/faults`, after which the faults
+passed again in sign-off's fault check alone.
 
 `make handoff` builds the package into `build/kahayan_ctu/handoff`: the
 routed database and DEF, the GDS, the LEF abstract, the final netlist, the
