@@ -13,6 +13,7 @@ PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC         ?= constraints/$(DESIGN).flow.sdc
 SIGNOFF_SDC_DIR  ?= /opt/signoff
+SIGNOFF_CONFIG   ?= signoff/$(DESIGN).toml
 SYNTH_PARAMETERS ?=
 LEAK_PRICE       ?= 0.04
 
@@ -166,12 +167,15 @@ $(OUT)/final.gds: $(OUT)/9_finish.odb $(FLOW_DIR)/lib/gds_merge.py
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# Each corner's timing view comes from a session of its own, and from
-# constraints without the port driving cell, which would count into every
-# arc of the model.
-VIEW_SDC     ?= constraints/$(DESIGN).func.sdc
-VIEW_DIR      = $(OUT)/views
-VIEW_CORNERS  = ss tt ff
+# The timing views and the parasitics view come from sign-off's extraction,
+# because the flow's own leaves out the kit's via resistances and its models
+# missed sign-off's port slack by up to 12 ps. Each corner's model is written
+# in a session of its own, from constraints without the port driving cell,
+# which would count into every arc of the model.
+VIEW_SDC       ?= constraints/$(DESIGN).func.sdc
+VIEW_DIR        = $(OUT)/views
+VIEW_CORNERS    = ss tt ff
+EXTRACTION_DIR  = $(OUT)/extraction
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN).$(corner).lib) \
        $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef \
@@ -182,14 +186,47 @@ $(VIEW_DIR)/constraints.stamp: $(SDC_FILES)
 	for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(VIEW_DIR)/constraints/$$(basename $$file); done
 	touch $@
 
-$(VIEW_DIR)/$(DESIGN).%.lib: $(OUT)/9_finish.odb $(VIEW_DIR)/constraints.stamp $(FLOW_DIR)/lib/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/constraints/$(notdir $(VIEW_SDC)) VIEW_DIR=$(VIEW_DIR) \
-	    $(call PNR_RUN,$(FLOW_DIR)/lib/views.tcl,$(OUT)/logs/views_$*.log) > /dev/null \
+# Sign-off's extraction
+$(OUT)/extraction.hash: $(OUT)/final.def $(OUT)/final.gds FORCE
+	$(call stamp,$(OUT)/final.def $(OUT)/final.gds $(SIGNOFF_CONFIG))
+
+# Sign-off extracts the DEF that its configuration names, which must be this
+# one. The sums of the DEF and GDS are taken before the run and kept beside
+# the extraction, for the hand-off to compare.
+$(EXTRACTION_DIR)/layout.sha256: $(OUT)/extraction.hash
+	@mkdir -p $(OUT)/logs
+	@sha256sum $(OUT)/final.def $(OUT)/final.gds > $(OUT)/logs/extraction.sha256
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(EXTRACTION_DIR) -j $(NUM_THREADS) \
+	    > $(OUT)/logs/extraction.log 2>&1 || { tail -5 $(OUT)/logs/extraction.log; exit 1; }
+	@grep -E "^[A-Z]+ +parasitics " $(OUT)/logs/extraction.log || true
+	@tail -1 $(OUT)/logs/extraction.log | grep -q "^SIGNOFF PARTIAL " \
+	    || { tail -5 $(OUT)/logs/extraction.log; echo "the extraction did not end in SIGNOFF PARTIAL"; exit 1; }
+	@for corner in $(call corner_name,$(VIEW_CORNERS)); do test -s $(EXTRACTION_DIR)/parasitics/$$corner.spef \
+	    || { echo "no $$corner parasitics in $(EXTRACTION_DIR)"; exit 1; }; done
+	@grep -q "\"$$(head -1 $(OUT)/logs/extraction.sha256 | cut -c1-64)\"" $(EXTRACTION_DIR)/report.json \
+	    || { echo "sign-off extracted another DEF than $(OUT)/final.def (see $(SIGNOFF_CONFIG))"; exit 1; }
+	@mv $(OUT)/logs/extraction.sha256 $@
+
+$(VIEW_DIR)/$(DESIGN).%.lib: $(OUT)/9_finish.odb $(EXTRACTION_DIR)/layout.sha256 $(VIEW_DIR)/constraints.stamp \
+                             scripts/handoff_model.tcl
+	@mkdir -p $(OUT)/logs
+	LIBERTY_CORNER=$* LIBERTY_DB=$(OUT)/9_finish.odb LIBERTY_FILE=$@ \
+	LIBERTY_SPEF=$(EXTRACTION_DIR)/parasitics/$(call corner_name,$*).spef \
+	LIBERTY_SDC=$(VIEW_DIR)/constraints/$(notdir $(VIEW_SDC)) \
+	    $(call PNR_RUN,scripts/handoff_model.tcl,$(OUT)/logs/views_$*.log) > /dev/null \
 	    || { tail -20 $(OUT)/logs/views_$*.log; exit 1; }
 
-# The typical session also writes the abstract, netlist, parasitics and SDC
-$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef \
-$(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN).tt.lib
+$(VIEW_DIR)/$(DESIGN).spef: $(EXTRACTION_DIR)/layout.sha256
+	cp $(EXTRACTION_DIR)/parasitics/TT.spef $@
+
+# One session writes the abstract first, then the netlist and SDC
+$(VIEW_DIR)/$(DESIGN).lef: $(OUT)/9_finish.odb $(VIEW_DIR)/constraints.stamp $(FLOW_DIR)/lib/views.tcl
+	@mkdir -p $(OUT)/logs
+	VIEW_SDC=$(VIEW_DIR)/constraints/$(notdir $(VIEW_SDC)) VIEW_DIR=$(VIEW_DIR) \
+	    $(call PNR_RUN,$(FLOW_DIR)/lib/views.tcl,$(OUT)/logs/views.log) > /dev/null \
+	    || { tail -20 $(OUT)/logs/views.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN).lef
 
 # -----------------------------------------------------------------------------
 # Floorplan figures

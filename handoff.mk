@@ -2,7 +2,7 @@
 # handoff.mk -- hand-off package and checks of its views
 # =============================================================================
 
-SIGNOFF_DIR       ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_DIR       ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 HANDOFF_DIR        = $(OUT)/handoff
 HANDOFF            = $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_CORNERS    = ss tt ff
@@ -67,19 +67,18 @@ $(HANDOFF).pins.csv: $(HANDOFF).def scripts/pin_table.py scripts/check_lef.py
 # -----------------------------------------------------------------------------
 # Parasitics, timing models and constraints
 # -----------------------------------------------------------------------------
-# Sign-off extracts with the kit's via resistances, which the technology LEF
-# lacks and the flow's extraction leaves out. The models are therefore
-# written again from sign-off's parasitics, one session a corner. Models from
-# the flow's SPEF missed sign-off's port slack by up to 12 ps.
-$(HANDOFF).%.spef: $(HANDOFF_DIR)/signoff_report.json
-	cp $(SIGNOFF_DIR)/parasitics/$(call corner_name,$*).spef $@
+# The package takes the parasitics and models of the views unchanged, and
+# only from an extraction of this DEF and GDS.
+layout_check = sha256sum --check --quiet $(EXTRACTION_DIR)/layout.sha256 \
+               || { echo "the extraction in $(EXTRACTION_DIR) is not of this layout"; exit 1; }
 
-$(HANDOFF).%.lib: $(OUT)/9_finish.odb $(HANDOFF).%.spef $(VIEW_DIR)/constraints.stamp scripts/handoff_model.tcl
-	@mkdir -p $(OUT)/logs
-	LIBERTY_CORNER=$* LIBERTY_DB=$(OUT)/9_finish.odb LIBERTY_SPEF=$(HANDOFF).$*.spef LIBERTY_FILE=$@ \
-	LIBERTY_SDC=$(VIEW_DIR)/constraints/$(notdir $(VIEW_SDC)) \
-	    $(call PNR_RUN,scripts/handoff_model.tcl,$(OUT)/logs/handoff_model_$*.log) > /dev/null \
-	    || { tail -20 $(OUT)/logs/handoff_model_$*.log; exit 1; }
+$(HANDOFF).%.spef: $(HANDOFF_DIR)/signoff_report.json $(EXTRACTION_DIR)/layout.sha256
+	@$(layout_check)
+	cp $(EXTRACTION_DIR)/parasitics/$(call corner_name,$*).spef $@
+
+$(HANDOFF).%.lib: $(HANDOFF_DIR)/signoff_report.json $(VIEW_DIR)/$(DESIGN).%.lib $(EXTRACTION_DIR)/layout.sha256
+	@$(layout_check)
+	cp $(VIEW_DIR)/$(DESIGN).$*.lib $@
 
 $(HANDOFF).%.sdc: $(OUT)/9_finish.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF).$(corner).spef) \
                   $(SDC_FILES) scripts/mode_sdc.tcl

@@ -32,10 +32,10 @@ File                       Content and source
 ``.lef``                   Abstract, from ``make views``
 ``.v``                     Final netlist without fill, tap and decap cells, from
                            ``make views``
-``.<corner>.spef``         Parasitics of the sign-off run at the corner. The kit has
-                           one set of extraction rules, so the three files are equal.
-``.<corner>.lib``          Timing model, from a session of its own with the routed
-                           database and the corner's sign-off parasitics
+``.<corner>.spef``         Parasitics at the corner, from sign-off's extraction in
+                           ``make views``. The kit has one set of extraction rules,
+                           so the three files are equal.
+``.<corner>.lib``          Timing model of the corner, from ``make views``
 ``.<mode>.sdc``            Constraints of the mode, written from the routed design
 ``.pins.csv``              Pin table, from the routed DEF
 ``.latency.csv``           Latency per bank and port, from the sign-off run's bench
@@ -48,10 +48,13 @@ File                       Content and source
 
 Each timing model is written with only its own corner loaded, from the
 constraints without ``set_driving_cell``, so that the fast model carries the
-fast clock-to-output delays and no port driver is counted into its arcs. The
-models are written from sign-off's parasitics rather than the flow's, because
-the flow's extraction leaves out the via resistances that sign-off uses, and
-models from it missed sign-off's port slack by up to 12 ps. Each model's area
+fast clock-to-output delays and no port driver is counted into its arcs.
+``make views`` runs sign-off's extraction alone on the final layout and writes
+the models from its parasitics rather than the flow's, because the flow's
+extraction leaves out the via resistances that sign-off uses, and models from
+it missed sign-off's port slack by up to 12 ps. The package takes the models
+and parasitics of the views unchanged, and only if that extraction judged the
+same DEF and GDS. Each model's area
 is the die's, 48,600.7 um\ :sup:`2`. The clock-to-output tables hold
 delays without derates, which the chip applies as for any cell. Paths through
 the SRAMs rest on their typical-only views, so every model arc that touches an

@@ -1,5 +1,5 @@
 # =============================================================================
-# handoff_model.tcl -- timing model of one corner for the hand-off
+# handoff_model.tcl -- timing model of one corner from sign-off parasitics
 # =============================================================================
 
 source $::env(FLOW_DIR)/lib/common.tcl
