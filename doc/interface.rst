@@ -147,6 +147,25 @@ acknowledge rises three to four ``clk`` periods after the request and falls
 two to three after the request falls, and ``hclk`` takes each change at its
 next edge.
 
+2.3 Descriptor limit by release
+-------------------------------
+
+The descriptor's limit field (bits 95:48, section 3.2 of the specification)
+is read as follows. A request whose bytes reach past the region gets status
+0xB (bounds), as does one whose ``base + offset`` carries out of bit 47.
+Nothing else differs between the releases.
+
+=========  ======================================  ======================================
+Release    Limit field                             Bounds fault when
+=========  ======================================  ======================================
+1.0        Size of the region in bytes             ``offset + E > limit``
+1.1        Offset of the region's last byte        ``offset + E - 1 > limit``
+=========  ======================================  ======================================
+
+``E`` is ``len``, or 1 where ``len`` is zero, and the sums are taken in 49
+bits. The release of a layout is named in the manifest of its hand-off
+package.
+
 3 Ordering and contention
 =========================
 

@@ -68,13 +68,25 @@ Each descriptor is one 128-bit row of a descriptor bank, laid out as follows.
 Bits        Field
 ==========  ============================================================
 47:0        Base
-95:48       Limit, the size of the region in bytes
+95:48       Limit (see below)
 103:96      Permission, one bit for each operation code
 119:104     Version, stored for software and never compared
 120         Valid
 126:121     Zero
 127         Even parity over bits 126:0
 ==========  ============================================================
+
+The meaning of the limit field depends on the release of the block, as the
+table below gives. From release 1.1 one descriptor can cover the whole 48-bit
+space (limit 0xFFFF_FFFF_FFFF, base 0). Software that writes descriptors must
+know the release of the block it runs on.
+
+=========  ======================================  ============================
+Release    Limit field                             Region covers offsets
+=========  ======================================  ============================
+1.0        Size of the region in bytes             0 to limit - 1
+1.1        Offset of the region's last byte        0 to limit
+=========  ======================================  ============================
 
 3.3 Page entry
 --------------
@@ -105,8 +117,9 @@ Check                 Condition for the fault
 Descriptor parity     The XOR of all 128 row bits is 1
 Invalid descriptor    Row bit 120 is 0
 Permission            ``perm[op]`` is 0
-Bounds                ``offset + E > limit`` in 49 bits, or ``base + offset``
-                      carries out of bit 47
+Bounds                ``offset + E - 1 > limit`` in 49 bits (release 1.1;
+                      ``offset + E > limit`` in release 1.0), or
+                      ``base + offset`` carries out of bit 47
 Page crossing         ``R[15:0] + E > 0x10000`` in 17 bits
 Page parity           Some way with its valid bit set has odd parity
 Multiple hit          More than one way is valid with a tag equal to ``R[47:25]``
