@@ -346,7 +346,8 @@ xcheck-bad:
 # -----------------------------------------------------------------------------
 # The floorplan check holds the placed design, whose DEF the floorplan fault
 # of sign-off plants in, and the routed design to the scan and layer
-# targets. A repeat from a clean checkout runs with SIGNOFF_FLAGS empty, so
+# targets. ECO 1 is then applied to the signed-off layout and signed off in
+# its own configuration. A repeat from a clean checkout runs with SIGNOFF_FLAGS empty, so
 # that sign-off's record check holds it to the recorded figures; a release
 # runs with --release.
 SIGNOFF_FLAGS ?= --record
@@ -361,6 +362,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory assertion-runs
 	$(MAKE) --no-print-directory mutant-proof mutant-proof-bad
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-signoff
 
 # Constraints and taps on the placed design, before routing
 signoff-early: $(OUT)/5_detail_place.def
@@ -437,3 +439,6 @@ equivalence: $(EQUIVALENCE_NETLIST)
 
 # Hand-off package, after the views that it takes
 include handoff.mk
+
+# ECO 1 on the 1.0 layout
+include eco/eco.mk

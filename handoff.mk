@@ -6,6 +6,9 @@ SIGNOFF_DIR       ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 HANDOFF_DIR        = $(OUT)/handoff
 HANDOFF            = $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_CORNERS    = ss tt ff
+HANDOFF_RELEASE   ?= 1.0
+HANDOFF_CHANGE    ?= none, the first release
+HANDOFF_RUN       ?= run 15, the release run of 1.0
 HANDOFF_MODES      = func shift
 MODE_SDC_DIR      ?= $(dir $(FLOW_SDC))
 VIEW_CHECK_DIR     = $(OUT)/view_checks
@@ -27,7 +30,8 @@ handoff: $(HANDOFF_FILES)
 	@$(MAKE) --no-print-directory check-lef
 	@$(MAKE) --no-print-directory check-liberty
 	@python3 scripts/manifest.py --signoff $(HANDOFF_DIR)/signoff_report.json \
-	    --layout $(HANDOFF).def $(HANDOFF).gds --package $(HANDOFF_DIR)
+	    --layout $(HANDOFF).def $(HANDOFF).gds --package $(HANDOFF_DIR) \
+	    --release "$(HANDOFF_RELEASE)" --change "$(HANDOFF_CHANGE)" --run "$(HANDOFF_RUN)"
 
 # -----------------------------------------------------------------------------
 # Sign-off run

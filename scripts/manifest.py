@@ -48,6 +48,9 @@ def main():
     parser.add_argument("--layout", nargs="+", required=True, help="layout files that the run must have judged")
     parser.add_argument("--package", help="package folder; without it only the sign-off run is verified")
     parser.add_argument("--root", default=".", help="work tree of the repository")
+    parser.add_argument("--release", help="release of the block that the package holds")
+    parser.add_argument("--change", help="change of the release against the one before")
+    parser.add_argument("--run", help="run record of the sign-off run")
     args = parser.parse_args()
 
     try:
@@ -81,6 +84,10 @@ def main():
     finished = datetime.datetime.fromtimestamp(Path(args.signoff).stat().st_mtime, datetime.timezone.utc)
     manifest = {
         "design": report.get("top"),
+        "release": args.release,
+        "change": args.change,
+        "configuration": report.get("name"),
+        "run": args.run,
         "commit": commit,
         "tree": "clean" if not changes else "modified",
         "tree_changes": changes,

@@ -123,6 +123,7 @@ def main():
                         or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"),
                         help="ASAP7 platform folder")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each simulation")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL, such as a patched copy")
     args = parser.parse_args()
 
     sim_command = os.environ.get("SIM_COMMAND", "")
@@ -138,7 +139,7 @@ def main():
 
     # RTL, or its bad copy
     try:
-        rtl_dir = bad_rtl(out) if args.bad else ROOT / "rtl"
+        rtl_dir = bad_rtl(out) if args.bad else Path(args.rtl)
     except RuntimeError as error:
         print(f"xcheck: FAIL, {error}")
         return 2
