@@ -94,7 +94,7 @@ $(ECO_OUT)/1_patch_route.odb: $(ECO_OUT)/1_patch_route.hash | $(ECO_OUT)/patch/p
 ECO_CONFIG     = signoff/$(ECO_NAME).toml
 ECO_SUB_MAKE   = $(MAKE) --no-print-directory OUT=$(ECO_OUT) SIGNOFF_CONFIG=$(ECO_CONFIG) -o $(ECO_OUT)/9_finish.odb
 
-.PHONY: eco eco-gds eco-views eco-reports eco-limits eco-cases eco-scan-sim eco-xcheck eco-signoff \
+.PHONY: eco eco-gds eco-views eco-reports eco-picture eco-limits eco-cases eco-scan-sim eco-xcheck eco-signoff \
         eco-handoff eco-check-lef eco-check-liberty
 
 # Sign-off's timing of the patched layout gives its parasitics and its port
@@ -142,6 +142,12 @@ eco-reports: $(ECO_OUT)/9_finish.odb $(ECO_OUT)/2_scan_swap.def
 # The floorplan check compares with the 1.0 floorplan
 $(ECO_OUT)/2_scan_swap.def: $(ECO_BASE)/2_scan_swap.def
 	cp $< $@
+
+# Places of the ECO's cells over the layout
+eco-picture: $(ECO_OUT)/9_finish.odb
+	@mkdir -p $(ECO_OUT)/images
+	python3 eco/eco_picture.py --def $(ECO_OUT)/final.def --lef $(LEF_FILES) \
+	    --new-cells $(ECO_OUT)/1_patch_route.new_cells --png $(ECO_OUT)/images/eco_cells.png
 
 # -----------------------------------------------------------------------------
 # Bench runs of the change

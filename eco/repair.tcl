@@ -113,7 +113,7 @@ write_def $::env(ECO_OUT_DEF)
 
 # Sign-off gives the figures after the round; the flow's extraction of the
 # routed result stands beside them
-extract_for_timing $build_dir/$stage.spef
+extract_for_timing [file rootname $::env(ECO_OUT_DEF)].spef
 lassign [port_hold_slack] after_port_hold after_port_end
 puts $channel [format "after repair, FF hold from the ports on the flow's parasitics: %.1f ps" $after_port_hold]
 puts $channel "    flow:     $after_port_end"
