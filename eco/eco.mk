@@ -162,9 +162,12 @@ $(ECO_OUT)/files_1_0.f: $(ECO_SRC)/src.hash
 	printf '%s\n' $(abspath $(sort $(wildcard models/*.sv)) $(RTL_FILES) $(ECO_SRC)/tb/ctu_ref_model.sv \
 	    $(ECO_SRC)/tb/ctu_tb.sv) > $@
 
-# The bench reports its verdict in its log, as the line BENCH PASS
-eco-limits: $(ECO_OUT)/files_1_1.f
-	$(call SIM_RUN,$<,ctu_tb,1) +test=limits +period_ns=0.943 > $(ECO_OUT)/limits.log 2>&1; \
+# The bench reports its verdict in its log, as the line BENCH PASS. The
+# file list names the copy by relative paths, so that a planted fault in a
+# copy of the project is the one simulated.
+eco-limits: $(ECO_SRC)/src.hash
+	printf '%s\n' $(ECO_FILES) > $(ECO_OUT)/limits.f
+	$(call SIM_RUN,$(ECO_OUT)/limits.f,ctu_tb,1) +test=limits +period_ns=0.943 > $(ECO_OUT)/limits.log 2>&1; \
 	    grep "^CASE\|^BENCH" $(ECO_OUT)/limits.log; grep -q "^BENCH PASS" $(ECO_OUT)/limits.log
 
 eco-cases: $(ECO_OUT)/files_1_0.f $(ECO_OUT)/files_1_1.f
