@@ -128,6 +128,37 @@ R3-4 stays a survivor in sign-off's count, since sign-off's own proof starts
 from zeros and without a reset. From a power-up count of 1 the mutant counts
 to 8 where the design stops at 0, so the proof holds only from an AHB reset.
 
+1.4 Release 1.0 review
+----------------------
+
+Release 1.0 was read again before its first change, ECO 1 (the inclusive
+descriptor limit of release 1.1). The findings are listed below.
+
+=====  ===============================================  ========  ==================================================  ============================  ========
+ID     Failing case                                     Severity  Fix or reason for none                              Test or run                   State
+=====  ===============================================  ========  ==================================================  ============================  ========
+R4-1   Hold at FF met by 0.9 ps on ``scan_in[10]``,     Moderate  The ECO's hold round times the fast corner on       Run 16: FF hold from the      passes
+       where the flow's routed repair read about 4 ps             sign-off's extraction of the patched layout, with   ports +5.0 ps
+       more                                                       each port budget counted from the register that
+                                                                  sign-off takes as the mean clock arrival
+R4-2   ``make views`` wrote Liberty from the flow's     Moderate  One set per layout: ``make views`` runs sign-off's  ``make views``,               passes
+       extraction, ``make handoff`` from sign-off's,              extraction alone and writes each corner from it;    ``make eco-handoff``,
+       up to 15.6 ps apart at the ports                           the package copies those models                     run 16
+R4-3   The whole release run of 1.0 was not repeated    Minor     The release run of 1.1 is made on the release       Run 17                        see run 17
+       after the fault patches moved                              commit, in a fresh clone beside the project
+                                                                  folder, with only run records after it
+=====  ===============================================  ========  ==================================================  ============================  ========
+
+The gap of R4-1 lay mostly in the frame of the port budgets, not in the
+extraction. The constraints count each port budget from the register nearest
+the mean clock arrival, chosen when they are read. The routed repair of 1.0
+read them before any parasitics and over two corners, so it took another
+register than sign-off does. On the patched layout, in one frame, the flow's
+extraction read the ``scan_in[10]`` path 0.7 ps looser than
+sign-off's. With the constraints read after sign-off's parasitics the flow
+still took a register about 2 ps earlier than sign-off's, so the hold round
+takes sign-off's register for each port from sign-off's own constraints.
+
 2 Runs
 ======
 
@@ -141,6 +172,12 @@ bench run, model or layout figure passed in every run listed.
   netlists; the slack of every mode and corner, which times the reset tree
   from the retiming flop (R2-2) and the bound from ``rst_n`` to the ports
   (R3-5); and the nine faults of the configuration (R3-2).
+- The whole sign-off run 16 of ECO 1 on the 1.0 layout: the bench runs
+  above and ``limits`` on the patched RTL and both netlists, the frozen
+  check against the 1.0 layout, and the FF hold of the ports after the hold
+  round on sign-off's parasitics (R4-1); ``make views`` and
+  ``make eco-handoff`` with both view checks on the models from sign-off's
+  parasitics (R4-2).
 - ``make assertion-runs``: the ``resets`` run of the RTL with every assertion
   from all ones and three random starts (R3-2).
 - ``make model``: both Murphi models pass, the pipeline in 99 s and the

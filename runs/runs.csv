@@ -25,3 +25,5 @@ run-12-signoff-tests,finish,99.7,0.0,8.0,0,0,9962.5,0.502,13358e4
 run-13-delay-cells,finish,40.5,0.0,5.1,0,0,9798.1,0.494,dc32b58
 run-14-closing,signoff,110.3,0.0,0.9,0,0,9798.1,0.494,42e5b24
 run-15-release,signoff,110.3,0.0,0.9,0,0,9798.1,0.494,91ad49b
+run-16-eco1,eco_patch_route,4.0,0.0,4.0,0,0,-,-,0f5d161
+run-16-eco1,signoff,24.5,0.0,5.0,0,0,9887.3,0.498,0f5d161

@@ -9,87 +9,127 @@ address or a status on four result ports, in order per port. Descriptors and
 page entries are written through an AHB-Lite port on a 400 MHz fabric clock.
 The block is one flat level, `kahayan_ctu`, in ASAP7 at 943 ps (1.06 GHz),
 with eight 256x128 descriptor SRAMs, eight 64x256 page-cache SRAMs and about
-50,000 standard cells.
+50,000 standard cells. Release 1.1 is release 1.0 with one functional ECO:
+the descriptor's limit field holds the offset of the region's last byte.
 
-![Routed layout](runs/images/run-14-routed.png)
+![Routed layout of release 1.1](runs/images/run-16-eco1-routed.png)
 
 ## Targets and results
 
-The figures below come from commit `42e5b24` (the whole sign-off run 14 in
-`runs/`, recorded in `runs/signoff.csv`). Paths through the SRAMs rest on
-their typical-only timing views, so every slack that touches an SRAM is an
-estimate.
+The figures below come from commit `0f5d161`, the whole sign-off run 16 of
+ECO 1 on the release 1.0 layout (configuration `kahayan_ctu_eco1`, recorded
+in `runs/signoff.csv`). Paths through the SRAMs rest on their typical-only
+timing views, so every slack that touches an SRAM is an estimate. Release
+1.0's figures are in run 14.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 943 ps, slack >= 0 | 110.3 ps (func, SS); 167.8 ps (shift, SS) |
-| Hold at SS and FF, both modes | slack >= 0 | 0.9 ps (FF), 9.1 ps (SS), both modes |
+| Core clock, setup at SS with 5% OCV, both modes | 943 ps, slack >= 0 | 24.5 ps (func, SS); 168.0 ps (shift, SS) |
+| Hold at SS and FF, both modes | slack >= 0 | 5.0 ps (FF), 8.0 ps (SS), both modes |
 | Sustained throughput, workload run | >= 2.5 per cycle | 3.219 per cycle |
 | Peak throughput | 4 per cycle | 4.0 per cycle, burst of 16 per port |
 | Latency without contention | <= 12 cycles | 8 cycles |
 | Latency spread over all banks | identical | 0 cycles (8 from every bank and port) |
-| SLVT share | <= 35% of cells | 3.4% (flow report of the routed design) |
-| Utilization at placement start | 46% | 45.8% |
-| Static IR drop per rail | <= 3% | 2.00% VDD, 1.97% VSS |
-| Standard cells | about 50,000 | 47,212 after routing: 44,397 logic, 1,203 delay and hold cells, 1,612 clock tree (39,014 after synthesis) |
+| SLVT share | <= 35% of cells | 4.6% (flow report of the routed design) |
+| Utilization at placement start | 46% | 45.8% (the 1.0 placement, which the ECO keeps) |
+| Static IR drop per rail | <= 3% | 2.01% VDD, 1.97% VSS |
+| Standard cells | about 50,000 | 48,269 after routing: 45,291 logic, 1,366 delay and hold cells, 1,612 clock tree (39,550 after synthesis of the patched RTL) |
 | Outline, aspect | about 1.4:1, die at most 48,601 um2 | 260.50 x 186.57 um die (48,600.7 um2), 256.18 x 182.25 um core, 1.41 |
-| DRC and LVS | no error beyond a stock block's | DRC and LVS pass (0 shorts, 0 of 51,875 nets open) |
+| DRC and LVS | no error beyond a stock block's | DRC and LVS pass |
+| ECO against the 1.0 layout | ports, pins, pin order, outline, clock tree and placement kept | 2,341 cells added, 1,284 removed, 0 resized, 0 moved, 5,715 nets rerouted |
 
 ## Status
 
-The whole sign-off run of the routed block in both modes at every corner
-(run 14) ends in **SIGNOFF PASS**, with the project's own checks passing in
-the same `make signoff`: the floorplan and scan check, the scan shift
-simulation through all twenty chains, the four-state reset check on the RTL
-and the routed netlist, the clock report, the delay-cell report, the RTL
-assertion runs from all-ones and random starts, and the proof of the
-surviving mutant. Every project check with a bad input stands as a fault of
-the sign-off configuration, and the nine faults fail their checks as they
-must. Nothing stands in a pending list. The figures that rest on the SRAMs'
-typical-only timing views, and the power and IR drop, which take the SRAM
-power from the requirements, are estimates. `make handoff` builds the
-hand-off package from the recorded layout and passes both of its view checks
-(see `doc/integration.rst`).
+The whole sign-off run of ECO 1 in both modes at every corner (run 16) ends
+in **SIGNOFF PASS**, with the project's own checks passing in the same
+`make eco-signoff`: the floorplan and scan check of the ECO's layout, the
+scan shift through all twenty chains and the four-state reset check on its
+netlist, the clock and delay-cell reports, and the boundary cases of the
+limits run on the 1.0 and the patched RTL. `make signoff` runs release
+1.0's sign-off and then the ECO's, so that 1.0 stays buildable and judged
+from the same checkout; run 17 is its record from a fresh clone. The figures that rest on the SRAMs' typical-only timing views, and
+the power and IR drop, which take the SRAM power from the requirements, are
+estimates. Nothing stands in a pending list.
 
 Closed:
 
-- Setup and hold in `func` and `shift` at SS, TT and FF with routed parasitics
+- Setup and hold in `func` and `shift` at SS, TT and FF with routed
+  parasitics, for release 1.0 (run 14) and for the ECO (run 16)
 - Throughput, peak, latency and latency spread from the bench
 - Gate-level runs of the synthesized and routed netlists from three random
   starts and all ones
-- Equivalence of the routed netlist with the synthesized one and the RTL
+- Equivalence of the routed netlist with the synthesized one and the RTL;
+  for the ECO, with the synthesis of the patched RTL and with the patched RTL
 - Crossings, electrical rules, clock skew at the ports, DRC, LVS, power and
   static IR drop
-- Coverage (100% of lines and branches) and mutants (30 of 30, and 19 of 20
-  in control logic)
+- Coverage (100% of lines and branches) and mutants, on the RTL of each
+  release
+- The ECO keeps the 1.0 ports, pins, pin order, outline, clock tree and
+  placement; every removed cell is listed in
+  `signoff/kahayan_ctu_eco1.except.toml`
+- The limits run: 19 boundary cases, each on all four ports and two
+  descriptor banks; the 9 that the rule decides fail on the 1.0 RTL
+- Hold at FF, which release 1.0 met by 0.9 ps, is met by 5.0 ps: the
+  ECO's hold round times the fast corner on sign-off's own extraction and in
+  its frame of the port budgets (R4-1)
+- One Liberty set per layout, from sign-off's parasitics, for `make views`
+  and the hand-off package (R4-2)
 - Scan shift through every chain, the four-state reset check, the Murphi
   models of the port pipeline and the commit handshake
-- The request and result ports close as soon as `rst_n` is asserted; the
-  bench checks every edge in reset at six phases of the clock (run 14)
-- Delay cells by endpoint class, mode and corner (`make delay-cells`): 1,203
-  against 7,120 before (run 13)
 - Every finding of the design review has its test (`doc/design_review.rst`,
-  including the implementation review R3-1 to R3-5)
+  including R3-1 to R3-5 and R4-1 to R4-3)
 
 Open:
 
+- Setup at SS fell from 110.3 ps to 24.5 ps in the ECO. The worst path now
+  runs through the new bounds cone into the stage-2 queue's head register.
+  The cone was synthesized in context, placed at the centres of its
+  connections and repaired with the 1.0 cells held, where the 1.0 cone had
+  the whole flow's timing-driven placement. It meets the target.
+- The ECO adds cells in the base layers. The 1.0 layout has no spare cells,
+  so a metal-only form of the change was not possible.
 - One mutant survives sign-off's count within the bars: bit 3 of the AHB
   settling count's decrement inverted. `make mutant-proof` proves that it
   changes no output of the AHB slave in any cycle after an AHB reset, but not
   from a power-up without a reset, which is where sign-off's own proof starts.
-- Hold at FF is met by 0.9 ps, on a scan input port (`scan_in[10]`). Hold
-  repair now closes at a 5 ps margin on the flow's extraction, and sign-off's
-  timing of that port path is about 4 ps tighter. It passes; the margin left
-  is small.
 - In test mode a core reset must last at least two `clk` edges: the commit
   model showed that a one-edge reset which samples a commit write leaves out
   the initialization. The interface description states the rule; the RTL is
   unchanged.
 - The IR drop assumes the chip's bumps at 48 um in each direction with 16 um
   pads over the block's M9 straps; the chip's own drop adds to it.
-- The Liberty models of `make views` are written from the flow's extraction,
-  which lacks the via resistances that sign-off uses; the hand-off package
-  writes its models from sign-off's parasitics instead.
+
+## Release 1.1
+
+Release 1.1 changes one rule: the descriptor's limit field (bits 95:48)
+holds the offset of the region's last byte, and the bounds fault is raised
+when `offset + E - 1 > limit`, so that one descriptor can cover the whole
+48-bit space. Status codes, result addresses, page lookup, latency,
+throughput, ports and registers are as in release 1.0. The specification
+(section 3.2) and the interface description (section 2.3) give the rule of
+each release.
+
+The change is an ECO on the signed-off 1.0 layout. The frozen RTL, bench and
+scripts stay as they are, so `make` still builds the 1.0 database. `eco/`
+holds the RTL and bench patches, which make applies to a copy under
+`build/kahayan_ctu_eco1/src`, and the ECO's scripts: the patch computed from
+the routed netlist and the synthesis of the patched RTL, the placement and
+incremental routing of the new cones, and a hold round on sign-off's
+parasitics. Run 16 records the estimate against the frozen figures and the
+timing before and after.
+
+Release 1.1 is made by the release run of run 17, on the commit that
+carries this section: in a fresh clone beside the project's folder, where
+the lock check applies, with an empty `build/` and `HOME`, `make signoff`
+signs off 1.0 and the ECO against the recorded figures, `make eco-handoff`
+builds the package, and `signoff run signoff/kahayan_ctu_eco1.toml
+--release` applies the release bars. Only run records follow that commit.
+The record of run 17 names it and gives the verdicts.
+
+`make eco-handoff` builds the package of 1.1 into
+`build/kahayan_ctu_eco1/handoff`, with the same files as the 1.0 package
+below, from the ECO's layout and its passing sign-off run; its manifest
+names the release, the change and the run.
 
 ## Release 1.0
 
@@ -121,6 +161,8 @@ of the Status section: the mutant that sign-off counts as a survivor but
 `make mutant-proof` proves equal from the AHB reset, the 0.9 ps hold margin
 at FF, the two-edge rule for a core reset in test mode, the chip's share of
 the IR drop, and the flow's own Liberty views, which the package replaces.
+Release 1.1 settles the hold margin and the Liberty views (design review
+findings R4-1 and R4-2).
 
 ## RTL freeze
 
@@ -149,9 +191,12 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups, the assertion runs and the mutant proof, the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design |
-| `make gds views` | The flow to GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/kahayan_ctu` |
-| `make signoff` | The whole rebuild, the project's own checks and the sign-off run |
+| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0 and for ECO 1, the assertion runs and the mutant proof, the boundary cases of ECO 1, the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design |
+| `make gds views` | The flow to GDS and the hand-off views (LEF, Liberty at SS, TT and FF from sign-off's parasitics, netlist, SPEF, SDC) in `build/kahayan_ctu` |
+| `make signoff` | The whole rebuild of 1.0 and of ECO 1, the project's own checks and both sign-off runs |
+| `make eco-signoff` | ECO 1 alone on the built 1.0 layout: patch, layout, views, reports and its sign-off run |
+| `make eco-cases` | The limits run on the 1.0 and the patched RTL, with the boundary cases that the rule decides |
+| `make eco-handoff` | The hand-off package of release 1.1 in `build/kahayan_ctu_eco1/handoff` |
 | `make scan-sim`, `make xcheck` | Scan shift through every chain, and the four-state reset check, on the routed netlist |
 | `make clock-report` | Insertion delay and skew of each clock at each corner |
 | `make delay-cells` | The delay and hold cells of the routed design by endpoint class, binding mode and corner, and inserting repair |
