@@ -27,3 +27,4 @@ run-14-closing,signoff,110.3,0.0,0.9,0,0,9798.1,0.494,42e5b24
 run-15-release,signoff,110.3,0.0,0.9,0,0,9798.1,0.494,91ad49b
 run-16-eco1,eco_patch_route,4.0,0.0,4.0,0,0,-,-,0f5d161
 run-16-eco1,signoff,24.5,0.0,5.0,0,0,9887.3,0.498,0f5d161
+run-17-release,signoff,24.5,0.0,5.0,0,0,9887.3,0.498,1ea6a8e
