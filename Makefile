@@ -76,8 +76,11 @@ export NETLIST   = $(OUT)/synth.v
 STAGE_VARIABLES = DESIGN FLOW_SDC LEAK_PRICE SYNTH_PARAMETERS PLATFORM_DIR
 
 # $(call stamp,files)
+# A file that the stamp names must exist: a stamp taken without it would
+# change once the file is made, and redo the stage at the next call.
 define stamp
 	@mkdir -p $(dir $@)
+	@for file in $(1); do test -e $$file || { echo "stamp $(notdir $@): $$file does not exist"; exit 1; }; done
 	@{ sha256sum $(1); $(foreach v,$(STAGE_VARIABLES),echo '$(v)=$($(v))';) } \
 	    | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi

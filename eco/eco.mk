@@ -74,7 +74,9 @@ ECO_RUN     = ECO_DIR=eco BUILD_DIR=$(ECO_OUT) ECO_PATCH=$(ECO_OUT)/patch/patch.
 
 eco-route: $(ECO_OUT)/1_patch_route.odb
 
-$(ECO_OUT)/1_patch_route.hash: FORCE
+# Each stamp takes the stage before it as a prerequisite, so that the
+# stamp file it names exists when it is taken.
+$(ECO_OUT)/1_patch_route.hash: $(ECO_OUT)/patch/patch.tcl FORCE
 	$(call stamp,eco/patch_route.tcl $(ECO_SCRIPTS) $(ECO_OUT)/patch.hash)
 
 $(ECO_OUT)/1_patch_route.odb: $(ECO_OUT)/1_patch_route.hash | $(ECO_OUT)/patch/patch.tcl
@@ -98,17 +100,21 @@ ECO_SUB_MAKE   = $(MAKE) --no-print-directory OUT=$(ECO_OUT) SIGNOFF_CONFIG=$(EC
         eco-handoff eco-check-lef eco-check-liberty
 
 # Sign-off's timing of the patched layout gives its parasitics and its port
-# budgets' frame; a miss there is what the round repairs, so the verdict is
-# not required to pass.
+# budgets' frame; a miss there is what the round repairs, so the build does
+# not judge this reading. It has its own folder and log, and make prints
+# only its slack lines, marked as a reading before repair.
 ECO_SIGNOFF_SDC = $(ECO_OUT)/extraction_route/timing/func/FF/effective.sdc
 
 $(ECO_OUT)/extraction_route/parasitics/FF.spef: $(ECO_OUT)/1_patch_route.odb
+	@mkdir -p $(ECO_OUT)/logs
+	@echo "timing reading of the patched layout before repair, not judged by the build: $(ECO_OUT)/logs/extraction_route.log"
 	-signoff run $(ECO_CONFIG) --only slack -D layout=1_patch_route --out $(ECO_OUT)/extraction_route \
-	    -j $(NUM_THREADS) | grep "slack\|fail\|SIGNOFF"
+	    -j $(NUM_THREADS) > $(ECO_OUT)/logs/extraction_route.log 2>&1
+	@grep -iE "^ *[A-Z]+ +slack" $(ECO_OUT)/logs/extraction_route.log | sed 's/^/before repair: /' || true
 	@test -s $(ECO_OUT)/extraction_route/parasitics/SS.spef && test -s $@ && test -s $(ECO_SIGNOFF_SDC) \
 	    || { echo "sign-off's timing of the patched layout gave no parasitics or constraints"; exit 1; }
 
-$(ECO_OUT)/9_finish.hash: FORCE
+$(ECO_OUT)/9_finish.hash: $(ECO_OUT)/1_patch_route.odb FORCE
 	$(call stamp,eco/repair.tcl $(ECO_SCRIPTS) $(ECO_OUT)/1_patch_route.hash)
 
 $(ECO_OUT)/9_finish.odb: $(ECO_OUT)/9_finish.hash $(ECO_OUT)/extraction_route/parasitics/FF.spef
