@@ -21,7 +21,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds views signoff signoff-early ci-flow \
+.PHONY: all synth floorplan place cts route finish gds views signoff signoff-1.0 signoff-early ci-flow \
         check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report delay-cells assertion-runs mutant-proof mutant-proof-bad scan-sim scan-sim-bad xcheck xcheck-bad clean FORCE
 
 all: gds views
@@ -349,23 +349,42 @@ xcheck-bad:
 # -----------------------------------------------------------------------------
 # The floorplan check holds the placed design, whose DEF the floorplan fault
 # of sign-off plants in, and the routed design to the scan and layer
-# targets. ECO 1 is then applied to the signed-off layout and signed off in
-# its own configuration. A repeat from a clean checkout runs with SIGNOFF_FLAGS empty, so
-# that sign-off's record check holds it to the recorded figures; a release
-# runs with --release.
+# targets. ECO 1 is applied to the 1.0 layout (release 1.1) and the spare
+# groups to the 1.1 layout (release 1.2), each signed off in its own
+# configuration. A repeat from a clean checkout runs with SIGNOFF_FLAGS
+# empty, so that sign-off's record check holds it to the recorded figures;
+# a release runs with --release.
+#
+# The stages need the layouts before them, not their sign-off verdicts. So
+# make signoff first builds the three layouts and their views in turn, and
+# then runs the three configurations' checks and sign-off runs side by
+# side, at SIGNOFF_JOBS threads each. In that second part every database,
+# and every file that the three share, is held as built (HELD, passed to
+# each make below it), so that no two runs take the same content stamp.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS  ?= 5
+HELD          ?=
+SIGNOFF_HELD   = -o $(OUT)/9_finish.odb -o $(OUT)/2_scan_swap.def -o $(OUT)/5_detail_place.def \
+                 -o $(ECO_OUT)/9_finish.odb -o $(ECO_SRC)/src.hash -o $(ECO_OUT)/2_scan_swap.def \
+                 -o $(SPARE_OUT)/9_finish.odb -o $(SPARE_OUT)/2_scan_swap.def -o $(SPARE_OUT)/plan/plan.tcl
 
-signoff: gds views
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(OUT)/final.def
-	$(MAKE) --no-print-directory scan-sim
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory clock-report
-	$(MAKE) --no-print-directory delay-cells
-	$(MAKE) --no-print-directory assertion-runs
-	$(MAKE) --no-print-directory mutant-proof mutant-proof-bad
+signoff: gds views $(OUT)/2_scan_swap.def $(OUT)/5_detail_place.def
+	$(MAKE) --no-print-directory eco $(ECO_SRC)/src.hash $(ECO_OUT)/2_scan_swap.def
+	$(MAKE) --no-print-directory spare $(SPARE_OUT)/2_scan_swap.def
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(SIGNOFF_HELD) HELD="$(SIGNOFF_HELD)" \
+	    NUM_THREADS=$(SIGNOFF_JOBS) signoff-1.0 eco-signoff spare-signoff
+
+# The checks and sign-off run of release 1.0
+signoff-1.0:
+	$(MAKE) --no-print-directory $(HELD) check-floorplan
+	$(MAKE) --no-print-directory $(HELD) check-floorplan FLOORPLAN_CHECK_DEF=$(OUT)/final.def
+	$(MAKE) --no-print-directory $(HELD) scan-sim
+	$(MAKE) --no-print-directory $(HELD) xcheck
+	$(MAKE) --no-print-directory $(HELD) clock-report
+	$(MAKE) --no-print-directory $(HELD) delay-cells
+	$(MAKE) --no-print-directory $(HELD) assertion-runs
+	$(MAKE) --no-print-directory $(HELD) mutant-proof mutant-proof-bad
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-signoff
 
 # Constraints and taps on the placed design, before routing
 signoff-early: $(OUT)/5_detail_place.def
@@ -408,11 +427,12 @@ pnr-script:
 # Floorplan and scan check
 # -----------------------------------------------------------------------------
 # $(call floorplan_check,start_def,placed_def,log)
-floorplan_check = CHECK_START_DEF=$(1) CHECK_PLACED_DEF=$(2) \
+floorplan_check = CHECK_START_DEF=$(1) CHECK_PLACED_DEF=$(2) CHECK_SPARE_PLAN=$(CHECK_SPARE_PLAN) \
     $(call PNR_RUN,scripts/check_floorplan.tcl,$(3)) > $(3).out 2>&1; status=$$?; \
     grep -E '^(PASS|FAIL) |passed, ' $(3).out || tail -20 $(3).out; exit $$status
 
 FLOORPLAN_CHECK_DEF ?= $(OUT)/5_detail_place.def
+CHECK_SPARE_PLAN    ?=
 check-floorplan: $(OUT)/2_scan_swap.def $(FLOORPLAN_CHECK_DEF)
 	@mkdir -p $(OUT)/logs
 	@$(call floorplan_check,$(OUT)/2_scan_swap.def,$(FLOORPLAN_CHECK_DEF),$(OUT)/logs/check_floorplan.log)
@@ -445,3 +465,6 @@ include handoff.mk
 
 # ECO 1 on the 1.0 layout
 include eco/eco.mk
+
+# Release 1.2, spare cells on the 1.1 layout
+include spare/spare.mk

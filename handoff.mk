@@ -23,6 +23,14 @@ HANDOFF_FILES = $(HANDOFF).odb $(HANDOFF).def $(HANDOFF).gds $(HANDOFF).lef $(HA
                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF).$(mode).sdc) \
                 $(HANDOFF).pins.csv $(HANDOFF).latency.csv $(HANDOFF_DIR)/signoff_report.json
 
+# Release 1.2 on: the table of spare cells (instance, cell, group, place)
+HANDOFF_SPARES ?=
+HANDOFF_FILES  += $(if $(HANDOFF_SPARES),$(HANDOFF).spares.csv)
+
+$(HANDOFF).spares.csv: $(HANDOFF_SPARES) $(OUT)/9_finish.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
 # The views are checked before the manifest is written, so that a package
 # with a manifest has passed both checks.
 handoff: $(HANDOFF_FILES)

@@ -94,7 +94,7 @@ $(ECO_OUT)/1_patch_route.odb: $(ECO_OUT)/1_patch_route.hash | $(ECO_OUT)/patch/p
 # block's own rules (GDS, views, reports) then take with OUT set to the ECO's
 # folder and that database held as built.
 ECO_CONFIG     = signoff/$(ECO_NAME).toml
-ECO_SUB_MAKE   = $(MAKE) --no-print-directory OUT=$(ECO_OUT) SIGNOFF_CONFIG=$(ECO_CONFIG) -o $(ECO_OUT)/9_finish.odb
+ECO_SUB_MAKE   = $(MAKE) --no-print-directory $(HELD) OUT=$(ECO_OUT) SIGNOFF_CONFIG=$(ECO_CONFIG) -o $(ECO_OUT)/9_finish.odb
 
 .PHONY: eco eco-gds eco-views eco-reports eco-picture eco-limits eco-cases eco-scan-sim eco-xcheck eco-signoff \
         eco-handoff eco-check-lef eco-check-liberty
@@ -193,10 +193,10 @@ $(ECO_OUT)/views/$(DESIGN).v: $(ECO_OUT)/9_finish.odb
 # Sign-off and hand-off of the ECO
 # -----------------------------------------------------------------------------
 eco-signoff: eco
-	$(MAKE) --no-print-directory eco-reports
-	$(MAKE) --no-print-directory eco-scan-sim
-	$(MAKE) --no-print-directory eco-xcheck
-	$(MAKE) --no-print-directory eco-cases
+	$(MAKE) --no-print-directory $(HELD) eco-reports
+	$(MAKE) --no-print-directory $(HELD) eco-scan-sim
+	$(MAKE) --no-print-directory $(HELD) eco-xcheck
+	$(MAKE) --no-print-directory $(HELD) eco-cases
 	signoff run $(ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 
 ECO_RELEASE = HANDOFF_RELEASE=1.1 HANDOFF_CHANGE="ECO 1, the descriptor limit is the offset of the last byte" \

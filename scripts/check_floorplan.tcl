@@ -385,6 +385,173 @@ close $channel
 verdict [expr {[llength $high] == 0 && $top_signal_layer eq "M7"}] routing_layers \
     "signals $signal_layers, clocks $clock_layers, top $top_signal_layer, above it: [llength $high] [lrange $high 0 3]"
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# From release 1.2 on, CHECK_SPARE_PLAN names the plan that spare_plan.py
+# wrote: the cells of one group, the group points, the reach and the
+# centre zone. Spares and their tie cells are the instances named spare_*.
+set spare_insts {}
+set core_cells {}
+foreach inst $cells {
+    set master_name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_insts $inst
+    } elseif {![string match FILLER* $master_name] && ![string match TAPCELL* $master_name]} {
+        lappend core_cells $inst
+    }
+}
+if {![info exists ::env(CHECK_SPARE_PLAN)] || $::env(CHECK_SPARE_PLAN) eq ""} {
+    if {[llength $spare_insts] > 0} {
+        verdict 0 spare_plan "[llength $spare_insts] spare cells in the layout and no spare plan given"
+    }
+} else {
+    source $::env(CHECK_SPARE_PLAN)
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    # Counts of each cell type, in every group and in all
+    set expected [dict create $spare_tie_master 1]
+    foreach entry $spare_group_cells {
+        dict incr expected [lindex $entry 0] [lindex $entry 1]
+    }
+    set found [dict create]
+    set points [dict create]
+    foreach inst $spare_insts {
+        if {![regexp {^spare_(g\d+)_(c\d+|tie\d+)$} [$inst getName] -> group_name]} {
+            lappend bad_names [$inst getName]
+            continue
+        }
+        dict incr found "$group_name [[$inst getMaster] getName]"
+        set box [$inst getBBox]
+        dict lappend points $group_name [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    set count_faults {}
+    if {[info exists bad_names]} {
+        lappend count_faults "names outside spare_gNN_cMM and spare_gNN_tieN: [lrange $bad_names 0 3]"
+    }
+    set totals [dict create]
+    foreach group $spare_groups {
+        set group_name [lindex $group 0]
+        dict for {master count} $expected {
+            set have [expr {[dict exists $found "$group_name $master"] ? [dict get $found "$group_name $master"] : 0}]
+            dict incr totals $master $have
+            if {$have != $count} {
+                lappend count_faults "$group_name has $have $master, the plan $count"
+            }
+        }
+    }
+    set listed 0
+    dict for {key count} $found {
+        incr listed $count
+    }
+    set planned [expr {[llength $spare_groups] * [tcl::mathop::+ {*}[dict values $expected]]}]
+    if {$listed != $planned || [llength $spare_insts] != $planned} {
+        lappend count_faults "[llength $spare_insts] spare cells, the plan $planned"
+    }
+    set summary {}
+    dict for {master count} $totals {
+        lappend summary "[regsub {_ASAP7_75t_.*} $master {}] $count"
+    }
+    verdict [expr {[llength $count_faults] == 0}] spare_counts \
+        "[llength $spare_groups] groups, [join $summary {, }]; [llength $count_faults] faults [lrange $count_faults 0 2]"
+
+    # Reach: every standard cell of the core within the stated Manhattan
+    # distance of a group's centre, closer in the centre zone
+    set centres {}
+    dict for {group_name list} $points {
+        set sx 0.0
+        set sy 0.0
+        foreach point $list {
+            set sx [expr {$sx + [lindex $point 0]}]
+            set sy [expr {$sy + [lindex $point 1]}]
+        }
+        lappend centres [expr {$sx / [llength $list]}] [expr {$sy / [llength $list]}]
+    }
+    set worst 0.0
+    set worst_zone 0.0
+    set far {}
+    foreach inst $core_cells {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set best 1e9
+        foreach {cx cy} $centres {
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$distance < $best} {
+                set best $distance
+            }
+        }
+        set zone 0
+        foreach rectangle $spare_zones {
+            lassign $rectangle lx ly ux uy
+            if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+                set zone 1
+            }
+        }
+        if {$zone} {
+            set worst_zone [expr {max($worst_zone, $best)}]
+        } else {
+            set worst [expr {max($worst, $best)}]
+        }
+        if {$best > ($zone ? $spare_zone_reach : $spare_reach)} {
+            lappend far [$inst getName]
+        }
+    }
+    verdict [expr {[llength $centres] > 0 && [llength $far] == 0}] spare_reach \
+        [format "farthest cell %.1f um from a group (reach %.0f), %.1f um in the centre zone (reach %.0f); %d beyond %s" \
+            $worst $spare_reach $worst_zone $spare_zone_reach [llength $far] [lrange $far 0 3]]
+
+    # Ties: every spare input on a net that a spare tie cell drives
+    set untied {}
+    set tie_loads 0
+    foreach inst $spare_insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+            if {$driver eq "NULL" || ![string match spare_* [[$driver getInst] getName]]
+                || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+            } else {
+                incr tie_loads
+            }
+        }
+    }
+    verdict [expr {[llength $spare_insts] > 0 && [llength $untied] == 0}] spare_ties \
+        "$tie_loads spare inputs on spare tie cells, [llength $untied] not [lrange $untied 0 3]"
+
+    # Isolation: no spare pin on a net with a pin of another cell or a port,
+    # so that no spare is on a clock, scan or functional net, and no spare
+    # is a scan flop
+    set joined {}
+    foreach inst $spare_insts {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend joined "[$inst getName] is a scan flop"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                lappend joined "[$inst getName]/[[$iterm getMTerm] getName] on port net [$net getName]"
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {![string match spare_* [[$other getInst] getName]]} {
+                    lappend joined "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
+                    break
+                }
+            }
+        }
+    }
+    verdict [expr {[llength $spare_insts] > 0 && [llength $joined] == 0}] spare_isolation \
+        "spare pins on a net of the block: [llength $joined] [lrange $joined 0 3]"
+}
+
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
     exit 1
