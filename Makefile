@@ -414,7 +414,7 @@ images: $(OUT)/images/5_detail_place.placement.png $(OUT)/images/5_detail_place.
 # $(OUT)/images/STAGE.MODE.png, MODE one of layout, placement, power, congestion
 $(OUT)/images/%.png: FORCE
 	@mkdir -p $(OUT)/images $(OUT)/logs
-	$(MAKE) --no-print-directory $(OUT)/$(basename $*).def
+	$(MAKE) --no-print-directory $(HELD) $(OUT)/$(basename $*).def
 	IMAGE_DEF=$(OUT)/$(basename $*).def IMAGE_PNG=$@ IMAGE_MODE=$(subst .,,$(suffix $*)) \
 	    $(call IMAGE_RUN,$(FLOW_DIR)/lib/image.tcl,$(OUT)/logs/$*.image.log) > /dev/null
 

@@ -159,6 +159,33 @@ sign-off's. With the constraints read after sign-off's parasitics the flow
 still took a register about 2 ps earlier than sign-off's, so the hold round
 takes sign-off's register for each port from sign-off's own constraints.
 
+1.5 Release 1.1 review
+----------------------
+
+Release 1.1 was read again before release 1.2 (spare cells in the base
+layers). The findings are listed below.
+
+=====  ===============================================  ========  ==================================================  ============================  ========
+ID     Failing case                                     Severity  Fix or reason for none                              Test or run                   State
+=====  ===============================================  ========  ==================================================  ============================  ========
+R5-1   In a clean build the ECO's stamps are taken      Minor     Each ECO stamp takes the stage before it as a       Run 19, the release run of    see run 19
+       before the stamp files they name exist, so the             prerequisite; a stamp of a missing file stops the   1.2 from a clean build
+       next make call redoes the patch stage; the                 build; the reading before repair has its own log
+       reading before repair prints SIGNOFF FAIL                  and a line saying the build does not judge it
+R5-2   ECO 1's goals were raised after a partial        Moderate  From 1.2 the estimate counts the repairs from the   Run 18: goals of commit       passes
+       sign-off reading had exceeded them                         flow's own reading, and the goals are committed     16a3f2a, before any reading
+                                                                  before any sign-off reading of the frozen figures;  of the frozen figures
+                                                                  a figure above its goal is a listed miss
+R5-3   Setup at func SS fell from 110.3 to 24.5 ps in   Minor     None in this release: the cone was placed at the    Runs 16 and 18                open
+       ECO 1                                                      centres of its connections and repaired with the
+                                                                  1.0 cells held; it meets the target
+=====  ===============================================  ========  ==================================================  ============================  ========
+
+ECO 1's history stays as recorded in run 16: its goals of 2,400 cells and
+5,800 nets were set after the partial reading. The 1.2 stage has no repair
+round, so its estimate is the plan's cell count and the flow's own
+comparison of its DEF with the 1.1 DEF.
+
 2 Runs
 ======
 
@@ -178,6 +205,12 @@ bench run, model or layout figure passed in every run listed.
   round on sign-off's parasitics (R4-1); ``make views`` and
   ``make eco-handoff`` with both view checks on the models from sign-off's
   parasitics (R4-2).
+- The whole sign-off run 18 of release 1.2 on the 1.1 layout: the frozen
+  check against the 1.1 layout with the targets of commit ``16a3f2a``,
+  committed before any sign-off reading of the frozen figures (R5-2), and
+  the worst path of each mode and corner before and after (R5-3).
+- The release run 19 of 1.2 from a fresh clone with an empty ``build/``:
+  each ECO stage runs once in ``make signoff`` (R5-1).
 - ``make assertion-runs``: the ``resets`` run of the RTL with every assertion
   from all ones and three random starts (R3-2).
 - ``make model``: both Murphi models pass, the pipeline in 99 s and the

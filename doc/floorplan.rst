@@ -239,3 +239,150 @@ Router violations                           0
 Cells at the end, taps and fill aside       50,801
 Utilization at the end                      50.2%
 ==========================================  ======================
+
+9 Spare cells (release 1.2)
+===========================
+
+Release 1.2 adds spare-cell groups to the base layers of the routed 1.1
+layout, so that a later fix of a few tens of gates can be made on the metal
+masks alone. ``spare/spare_plan.py`` derives the plan below from the 1.1
+netlist and layout; ``make spare-plan`` writes it to
+``build/kahayan_ctu_eco2/plan``, and the figures of this section come from
+that report and from the placement stage of run 18.
+
+9.1 What a small fix touches
+----------------------------
+
+A fix after 1.2 most likely changes the per-port check and relocation, the
+status codes and their priority, the ordering-buffer control, the AHB
+register decode or the crossbar arbitration. The plan counts the cells in the
+fan-in cones of those units' registers in the 1.1 netlist, from each
+register's data and enable inputs back to the registers, ports and macros
+before them.
+
+======================================  ==========  ==========
+Unit (registers matched by name)        Registers   Cone cells
+======================================  ==========  ==========
+Check and relocation                    1,244       3,436
+Status and its priority                 96          3,667
+Ordering-buffer control                 284         900
+AHB register decode                     63          402
+Crossbar arbitration                    64          746
+All five, each cell once                --          8,747
+======================================  ==========  ==========
+
+The cone cells by family are listed below.
+
+======================  =======  =======  ===============================
+Family                  Cells    Share    Drives, most used first
+======================  =======  =======  ===============================
+AO, OA                  3,455    39.5%    x1 2,958, x2 497
+Inverter, buffer        3,091    35.3%    x1 2,125, x2 418, x3 188, x4 128
+AND, OR                 1,389    15.9%    x1 821, x2 559
+Majority, adders        320      3.7%     x1 315
+NAND, NOR               196      2.2%     x1 190, x2 6
+XOR, XNOR               175      2.0%     x2 164, x1 11
+AOI, OAI                121      1.4%     x1 121
+======================================  =======  =======  ===============================
+
+Of the cone cells 87% are LVT (7,618) and 13% SLVT (1,129). Synthesis maps
+most logic to AND-OR and OR-AND cells of three or more inputs; a metal-only
+fix instead builds its function from a few universal gates, inverted where
+needed, and the inverters and buffers take most cells in any case.
+
+9.2 Group contents
+------------------
+
+Every group holds the same twelve spares and one tie cell.
+
+=====================  =====  ==========================================
+Cell                   Count  Use in a fix
+=====================  =====  ==========================================
+INVx2                  2      Inversions; the most common cone cell
+BUFx4f                 1      A net of large fan-out or long wire
+NAND2x1                2      Universal gate; AND with an inverter
+NOR2x1                 2      Universal gate; OR with an inverter
+AOI21x1                1      AND-OR, as AO21 with an inverter
+OAI21x1                1      OR-AND, as OA21 with an inverter
+AOI22x1                1      Two-way select, as a mux or AO22
+XOR2x1                 1      Compares, parity and status bit flips
+DFFHQNx1               1      A register, such as a pipeline or state bit
+TIELOx1                1      Ties every input of the group
+=====================  =====  ==========================================
+
+The drives are x1 for the gates, x2 for the inverters, x4 for the buffer.
+A fix that takes a spare within a group's reach (9.3) joins cells at most
+about twice the reach apart, 64 um. The cones drive their nets, of the same
+spans in the same channels, with x1 in 78% of their gates (4,416 of
+5,656), so the spare gates take the drive that synthesis chose most; the
+BUFx4f is there for a longer net or one of high fan-out.
+
+All spares are LVT, the threshold of most of the block's logic and of 87%
+of the cone cells, so that a spare replaces or extends a cone cell at the
+delay that the 1.1 timing assumed. SLVT spares would add leakage to idle
+cells for no gain in most fixes, and a metal-only change cannot swap a
+cell's threshold later.
+
+9.3 Count and spacing
+---------------------
+
+Groups stand on a grid over the core: a 32 um pitch outside the centre zone
+and a 16 um pitch inside it. Each grid point is moved to the nearest row
+site at least 1 um from a row's end and outside every macro halo, and a
+point that others already cover is dropped, so that every standard cell of
+the core lies within the stated Manhattan distance (the reach) of a group.
+The centre zone is where the check units, the stage-2 queues and the
+crossbars sit and where ECO 1's cones were placed: the centre column
+(x 100 to 140 um, the whole height) and the band of the descriptor mid
+channel (y 84 to 102 um, x 58 to 200 um).
+
+======================================  =============================
+Figure                                  Value
+======================================  =============================
+Groups                                  54, of which 31 in the centre
+                                        zone
+Spares                                  648 (12 a group)
+Tie cells                               54 (one a group)
+Spares against the logic cells          1.4% of 45,087 (delay cells,
+                                        clock buffers and clock gates
+                                        aside)
+Reach outside the centre zone           32 um; farthest cell 31.0 um
+Reach in the centre zone                16 um; farthest cell 15.6 um
+Farthest spare from its group's point   4.0 um
+======================================  =============================
+
+The distances are Manhattan, from a cell's centre to the centre of its
+nearest group's cells, as the floorplan check measures them on the 1.2
+layout.
+
+9.4 Ties, outputs and names
+---------------------------
+
+Every input of a group, the flip-flop's D and CLK included, is on one net
+driven by the group's TIELOx1; every output is left open. With all inputs
+low, each spare holds a defined state, and the flip-flop has no clock: it
+is outside the clock tree, and as a DFFHQNx1 without a scan input it is
+outside the scan chains. A fix frees a spare input by cutting its branch of
+the tie net in metal.
+
+The names carry the group and the index: ``spare_gNN_cMM`` for the spares
+(MM from 00 to 11 in the order of the table in 9.2), ``spare_gNN_tie0`` for
+the tie cell and ``spare_gNN_tielo`` for its net. Groups are numbered from
+the north-west corner, row by row. The placement stage marks every spare
+and tie cell as fixed in place and not to be touched by repair.
+
+The floorplan and scan check holds the 1.2 layout to the plan: the count of
+each cell type in every group and in all, the reach from every standard
+cell, every spare input on a spare tie cell, and no spare pin on a net of
+another cell or a port (so none is on a clock, scan or functional net), and
+no spare is a scan flip-flop. A copy of the layout with one spare input on a
+functional net fails the ties and isolation items (sign-off fault
+``spare_input_untied``).
+
+9.5 Where they stand
+--------------------
+
+The picture of run 18 (``runs/images/run-18-spares.png``) shows the groups
+in red over the 1.2 layout. The spares are counted in the README as their
+own class, beside logic, delay and hold cells, and clock tree, and like taps
+and fill they are physical provisions, not logic.

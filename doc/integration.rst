@@ -40,6 +40,9 @@ File                       Content and source
 ``.pins.csv``              Pin table, from the routed DEF
 ``.latency.csv``           Latency per bank and port, from the sign-off run's bench
                            log of the ``latency`` run
+``.spares.csv``            Release 1.2 on: one row per spare and tie cell (instance,
+                           cell, group, and the lower left corner in um), from the
+                           spare stage (section 5)
 ``signoff_report.json``    The sign-off run's report, with its verdict and figures
 ``manifest.json``          Commit, state of the work tree, sign-off verdict and end
                            time, and the size and SHA-256 of every file
@@ -188,3 +191,34 @@ The block's static IR drop is taken with supply points on its M9 straps in
 rows 48 um apart, one point for each bump of each net at twice the strap
 pitch. The chip's own drop adds to the block's, so the block's share of the
 3% limit must be agreed with the chip's grid.
+
+5 Metal-only changes on the spare cells
+=======================================
+
+From release 1.2 the layout carries 54 groups of spare cells in its base
+layers (floorplan description, section 9). ``make spare-handoff`` builds the
+package of 1.2 into ``build/kahayan_ctu_eco2/handoff``; its ``.spares.csv``
+lists every spare and tie cell with its group and place. A later fix made on
+the metal masks alone uses them as follows.
+
+- Take the spares from the group nearest the logic that the fix changes.
+  Every standard cell of the core lies within 32 um (Manhattan) of a
+  group's centre, and within 16 um in the centre zone of the check units and
+  crossbars.
+- Free a spare input by cutting its branch of the group's tie net
+  (``spare_gNN_tielo``) and joining the input to the fix's net; an unused
+  input of a used spare stays on the tie net, or on the output of a second
+  tie cell where a 1 is needed (a spare inverter on the tie net gives one).
+- Connect the spare's output, which is open, to the loads that the fix
+  moves. Reroute only the nets that the fix changes.
+- A spare flip-flop's CLK is on the tie net. To use it, join CLK to a leaf
+  net of the clock tree near it and check hold on its paths: it was not
+  balanced with the tree. It has no scan input, so it stays off the chains.
+- Keep the base layers: the same cells in the same places, fill included.
+  The sign-off configuration of such a change keeps ``base_layers`` in its
+  ``[frozen]`` table against the 1.2 layout, and names the spares that the
+  change uses by their instance names.
+- The ports, pins, pin order, outline, clock tree cells and the cells of
+  1.2 stay as they are; so do the timing models of every path the fix does
+  not touch, while the views of the change are written again from its own
+  extraction.

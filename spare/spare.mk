@@ -12,7 +12,7 @@ SPARE_CONFIG = signoff/$(SPARE_NAME).toml
 # folder, which must not see these.
 ifneq ($(OUT),$(SPARE_OUT))
 
-.PHONY: spare-plan spare-place spare spare-gds spare-views spare-reports spare-check spare-picture \
+.PHONY: spare-plan spare-place spare spare-gds spare-views spare-reports spare-check spare-picture spare-images \
         spare-nets spare-scan-sim spare-xcheck spare-signoff spare-handoff spare-check-lef spare-check-liberty
 
 # -----------------------------------------------------------------------------
@@ -89,6 +89,10 @@ $(SPARE_OUT)/2_scan_swap.def: $(ECO_BASE)/2_scan_swap.def
 spare-nets: $(SPARE_OUT)/9_finish.odb
 	python3 spare/net_changes.py --start $(ECO_OUT)/final.def --final $(SPARE_OUT)/final.def \
 	    | tee $(SPARE_OUT)/reports/net_changes.rpt
+
+# The routed layout of 1.2, with its database held as built
+spare-images: $(SPARE_OUT)/9_finish.odb
+	@$(SPARE_SUB_MAKE) HELD="$(HELD) -o $(SPARE_OUT)/9_finish.odb" $(SPARE_OUT)/images/final.layout.png
 
 # The groups over the layout
 spare-picture: $(SPARE_OUT)/9_finish.odb

@@ -11,83 +11,100 @@ The block is one flat level, `kahayan_ctu`, in ASAP7 at 943 ps (1.06 GHz),
 with eight 256x128 descriptor SRAMs, eight 64x256 page-cache SRAMs and about
 50,000 standard cells. Release 1.1 is release 1.0 with one functional ECO:
 the descriptor's limit field holds the offset of the region's last byte.
+Release 1.2 is the 1.1 layout with 54 groups of spare cells in its base
+layers, for later changes on the metal masks alone; its function is that of
+1.1.
 
-![Routed layout of release 1.1](runs/images/run-16-eco1-routed.png)
+![Routed layout of release 1.2](runs/images/run-18-routed.png)
 
 ## Targets and results
 
-The figures below come from commit `0f5d161`, the whole sign-off run 16 of
-ECO 1 on the release 1.0 layout (configuration `kahayan_ctu_eco1`, recorded
-in `runs/signoff.csv`). Paths through the SRAMs rest on their typical-only
-timing views, so every slack that touches an SRAM is an estimate. Release
-1.0's figures are in run 14.
+The figures below come from commit `16a3f2a`, the whole sign-off run 18 of
+release 1.2, the spare cells on the 1.1 layout (configuration
+`kahayan_ctu_eco2`, recorded in `runs/signoff.csv`). Paths through the SRAMs
+rest on their typical-only timing views, so every slack that touches an SRAM
+is an estimate. Release 1.0's figures are in run 14 and release 1.1's in run
+16.
 
 | Target | Required | Measured |
 |---|---|---|
 | Core clock, setup at SS with 5% OCV, both modes | 943 ps, slack >= 0 | 24.5 ps (func, SS); 168.0 ps (shift, SS) |
-| Hold at SS and FF, both modes | slack >= 0 | 5.0 ps (FF), 8.0 ps (SS), both modes |
+| Hold at SS and FF, both modes | slack >= 0 | 5.0 ps (FF), 6.8 ps (SS), both modes |
 | Sustained throughput, workload run | >= 2.5 per cycle | 3.219 per cycle |
 | Peak throughput | 4 per cycle | 4.0 per cycle, burst of 16 per port |
 | Latency without contention | <= 12 cycles | 8 cycles |
 | Latency spread over all banks | identical | 0 cycles (8 from every bank and port) |
 | SLVT share | <= 35% of cells | 4.6% (flow report of the routed design) |
-| Utilization at placement start | 46% | 45.8% (the 1.0 placement, which the ECO keeps) |
+| Utilization at placement start | 46% | 45.8% (the 1.0 placement, which both later releases keep) |
 | Static IR drop per rail | <= 3% | 2.01% VDD, 1.97% VSS |
-| Standard cells | about 50,000 | 48,269 after routing: 45,291 logic, 1,366 delay and hold cells, 1,612 clock tree (39,550 after synthesis of the patched RTL) |
+| Standard cells | about 50,000 | 48,971 after routing: 45,291 logic, 1,366 delay and hold cells, 1,612 clock tree, 702 spare and tie cells (39,550 after synthesis of the 1.1 RTL) |
+| Spare cells | about 1 to 2% of the logic cells, a group within reach of every cell | 648 spares in 54 groups (1.4%), each group with its tie cell; every standard cell within 32 um of a group, 16 um in the centre zone |
 | Outline, aspect | about 1.4:1, die at most 48,601 um2 | 260.50 x 186.57 um die (48,600.7 um2), 256.18 x 182.25 um core, 1.41 |
 | DRC and LVS | no error beyond a stock block's | DRC and LVS pass |
-| ECO against the 1.0 layout | ports, pins, pin order, outline, clock tree and placement kept | 2,341 cells added, 1,284 removed, 0 resized, 0 moved, 5,715 nets rerouted |
+| ECO 1 against the 1.0 layout (run 16) | ports, pins, pin order, outline, clock tree and placement kept | 2,341 cells added, 1,284 removed, 0 resized, 0 moved, 5,715 nets rerouted |
+| Release 1.2 against the 1.1 layout | ports, pins, pin order, outline, clock tree, placement and logic kept; targets from the estimate | 702 cells added (target 702), 0 removed, 0 resized, 0 moved, 95 nets rerouted (target 110) |
 
 ## Status
 
-The whole sign-off run of ECO 1 in both modes at every corner (run 16) ends
-in **SIGNOFF PASS**, with the project's own checks passing in the same
-`make eco-signoff`: the floorplan and scan check of the ECO's layout, the
+The whole sign-off run of release 1.2 in both modes at every corner (run 18)
+ends in **SIGNOFF PASS**, with the project's own checks passing in the same
+`make spare-signoff`: the floorplan and scan check with the spare plan, the
 scan shift through all twenty chains and the four-state reset check on its
-netlist, the clock and delay-cell reports, and the boundary cases of the
-limits run on the 1.0 and the patched RTL. `make signoff` runs release
-1.0's sign-off and then the ECO's, so that 1.0 stays buildable and judged
-from the same checkout; run 17 is its record from a fresh clone. The figures that rest on the SRAMs' typical-only timing views, and
+netlist, and the clock and delay-cell reports. `make signoff` builds the
+1.0, 1.1 and 1.2 layouts in turn and then runs the three sign-off runs side
+by side, so that every release stays buildable and judged from the same
+checkout. The figures that rest on the SRAMs' typical-only timing views, and
 the power and IR drop, which take the SRAM power from the requirements, are
 estimates. Nothing stands in a pending list.
 
 Closed:
 
 - Setup and hold in `func` and `shift` at SS, TT and FF with routed
-  parasitics, for release 1.0 (run 14) and for the ECO (run 16)
+  parasitics, for release 1.0 (run 14), 1.1 (run 16) and 1.2 (run 18)
 - Throughput, peak, latency and latency spread from the bench
 - Gate-level runs of the synthesized and routed netlists from three random
   starts and all ones
 - Equivalence of the routed netlist with the synthesized one and the RTL;
-  for the ECO, with the synthesis of the patched RTL and with the patched RTL
+  for 1.1 and 1.2, with the synthesis of the patched RTL and with the
+  patched RTL
 - Crossings, electrical rules, clock skew at the ports, DRC, LVS, power and
   static IR drop
 - Coverage (100% of lines and branches) and mutants, on the RTL of each
   release
-- The ECO keeps the 1.0 ports, pins, pin order, outline, clock tree and
+- ECO 1 keeps the 1.0 ports, pins, pin order, outline, clock tree and
   placement; every removed cell is listed in
   `signoff/kahayan_ctu_eco1.except.toml`
+- Release 1.2 keeps the 1.1 ports, pins, pin order, outline, clock tree,
+  placement and logic, the spares aside, and meets the targets that were
+  committed before any sign-off reading of its frozen figures (R5-2)
+- The spare plan (floorplan description, section 9): counts of each cell
+  type, reach, ties and isolation, held by the floorplan and scan check,
+  which fails on a spare input moved onto a functional net
 - The limits run: 19 boundary cases, each on all four ports and two
   descriptor banks; the 9 that the rule decides fail on the 1.0 RTL
-- Hold at FF, which release 1.0 met by 0.9 ps, is met by 5.0 ps: the
-  ECO's hold round times the fast corner on sign-off's own extraction and in
-  its frame of the port budgets (R4-1)
-- One Liberty set per layout, from sign-off's parasitics, for `make views`
-  and the hand-off package (R4-2)
+- Hold at FF is met by 5.0 ps (R4-1); one Liberty set per layout, from
+  sign-off's parasitics (R4-2)
+- The ECO's stamps follow the stage before them, and its timing reading
+  before repair has its own log (R5-1)
 - Scan shift through every chain, the four-state reset check, the Murphi
   models of the port pipeline and the commit handshake
-- Every finding of the design review has its test (`doc/design_review.rst`,
-  including R3-1 to R3-5 and R4-1 to R4-3)
+- Every finding of the design review has its test or its reason
+  (`doc/design_review.rst`, R3-1 to R3-5, R4-1 to R4-3, R5-1 to R5-3)
 
 Open:
 
-- Setup at SS fell from 110.3 ps to 24.5 ps in the ECO. The worst path now
-  runs through the new bounds cone into the stage-2 queue's head register.
-  The cone was synthesized in context, placed at the centres of its
-  connections and repaired with the 1.0 cells held, where the 1.0 cone had
-  the whole flow's timing-driven placement. It meets the target.
-- The ECO adds cells in the base layers. The 1.0 layout has no spare cells,
-  so a metal-only form of the change was not possible.
+- Setup at func SS is 24.5 ps (R5-3). ECO 1 took it from 110.3 ps: its
+  bounds cone into the stage-2 queue's head register was synthesized in
+  context, placed at the centres of its connections and repaired with the
+  1.0 cells held, where the 1.0 cone had the whole flow's timing-driven
+  placement. It meets the target, and the spares take nothing from it
+  (24.478 against 24.479 ps).
+- Hold at SS reads 6.8 ps against 8.0 ps in 1.1. The path from
+  `req1_offset[8]` is unchanged; sign-off's reference register for the port
+  budgets, the one nearest the mean clock arrival, flipped between two
+  registers about equally near the mean (run 18).
+- ECO 1 added its cells in the base layers, since the 1.0 layout had no
+  spare cells; release 1.2 adds the spares for the next change.
 - One mutant survives sign-off's count within the bars: bit 3 of the AHB
   settling count's decrement inverted. `make mutant-proof` proves that it
   changes no output of the AHB slave in any cycle after an AHB reset, but not
@@ -98,6 +115,42 @@ Open:
   unchanged.
 - The IR drop assumes the chip's bumps at 48 um in each direction with 16 um
   pads over the block's M9 straps; the chip's own drop adds to it.
+
+## Release 1.2
+
+Release 1.2 adds 54 groups of spare cells to the base layers of the
+signed-off 1.1 layout and changes nothing else: the RTL, the function, the
+ports, the pins, the clock tree and every 1.1 cell stay as they are. Each
+group holds two INVx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an
+OAI21x1, an AOI22x1, an XOR2x1 and a DFFHQNx1, all LVT, with every input on
+the group's TIELOx1 and every output open. The floorplan description
+(section 9) derives the contents from the cones of the logic that a fix
+most likely touches, and the count and spacing from the layout; the
+integration notes (section 5) say how a metal-only change uses the spares
+and what must stay unchanged.
+
+The stage is `spare/`: the plan, a scripted placement on the routed 1.1
+database (fill taken out and put back, every 1.1 cell locked, the 54 tie
+nets routed incrementally), and the build of its GDS, views and reports by
+the block's own rules. Its configuration is `signoff/kahayan_ctu_eco2.toml`,
+with a `[frozen]` table on the 1.1 layout and targets committed from the
+estimate before any sign-off reading (commit `16a3f2a`). Run 18 records the
+estimate against the frozen figures, the timing before and after, the
+frozen check's lines and a picture of the groups.
+
+Release 1.2 is made by the release run of run 19, on the commit that
+carries this section: in a fresh clone beside the project's folder, where
+the lock check applies, with an empty `build/` and `HOME`, `make signoff`
+signs off 1.0, 1.1 and 1.2 against the recorded figures, `make
+spare-handoff` builds the package, and `signoff run
+signoff/kahayan_ctu_eco2.toml --release` applies the release bars. Run 19's
+record names the commit, the verdicts and the wall time.
+
+`make spare-handoff` builds the package of 1.2 into
+`build/kahayan_ctu_eco2/handoff`, with the files of the 1.0 package and the
+spare table (instance, cell, group and place of each spare and tie cell);
+its manifest names release 1.2 and the run. Open in 1.2 are the items of the
+Status section above.
 
 ## Release 1.1
 
@@ -191,12 +244,15 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0 and for ECO 1, the assertion runs and the mutant proof, the boundary cases of ECO 1, the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design |
+| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0 and for 1.1, the assertion runs and the mutant proof, the boundary cases of ECO 1, the lock check of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice; its stage needs the routed 1.1 layout, which CI does not build), the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design |
 | `make gds views` | The flow to GDS and the hand-off views (LEF, Liberty at SS, TT and FF from sign-off's parasitics, netlist, SPEF, SDC) in `build/kahayan_ctu` |
-| `make signoff` | The whole rebuild of 1.0 and of ECO 1, the project's own checks and both sign-off runs |
+| `make signoff` | The whole rebuild of 1.0, 1.1 and 1.2: the three layouts and their views in turn, then each release's own checks and sign-off run side by side at `SIGNOFF_JOBS` (5) threads each |
 | `make eco-signoff` | ECO 1 alone on the built 1.0 layout: patch, layout, views, reports and its sign-off run |
 | `make eco-cases` | The limits run on the 1.0 and the patched RTL, with the boundary cases that the rule decides |
 | `make eco-handoff` | The hand-off package of release 1.1 in `build/kahayan_ctu_eco1/handoff` |
+| `make spare-signoff` | Release 1.2 alone on the built 1.1 layout: plan, spare stage, views, reports and its sign-off run |
+| `make spare-plan`, `make spare-check` | The spare plan in `build/kahayan_ctu_eco2/plan`, and the floorplan and scan check of the 1.2 layout with it |
+| `make spare-handoff` | The hand-off package of release 1.2 in `build/kahayan_ctu_eco2/handoff`, with the spare table |
 | `make scan-sim`, `make xcheck` | Scan shift through every chain, and the four-state reset check, on the routed netlist |
 | `make clock-report` | Insertion delay and skew of each clock at each corner |
 | `make delay-cells` | The delay and hold cells of the routed design by endpoint class, binding mode and corner, and inserting repair |
