@@ -244,7 +244,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0 and for 1.1, the assertion runs and the mutant proof, the boundary cases of ECO 1, the lock check of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice; its stage needs the routed 1.1 layout, which CI does not build), the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design |
+| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0 and for 1.1, the assertion runs and the mutant proof, the boundary cases of ECO 1, the lock and design checks of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice; its stage needs the routed 1.1 layout, which CI does not build), the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design |
 | `make gds views` | The flow to GDS and the hand-off views (LEF, Liberty at SS, TT and FF from sign-off's parasitics, netlist, SPEF, SDC) in `build/kahayan_ctu` |
 | `make signoff` | The whole rebuild of 1.0, 1.1 and 1.2: the three layouts and their views in turn, then each release's own checks and sign-off run side by side at `SIGNOFF_JOBS` (5) threads each |
 | `make eco-signoff` | ECO 1 alone on the built 1.0 layout: patch, layout, views, reports and its sign-off run |
