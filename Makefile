@@ -357,12 +357,16 @@ xcheck-bad:
 #
 # The stages need the layouts before them, not their sign-off verdicts. So
 # make signoff first builds the three layouts and their views in turn, and
-# then runs the three configurations' checks and sign-off runs side by
-# side, at SIGNOFF_JOBS threads each. In that second part every database,
-# and every file that the three share, is held as built (HELD, passed to
-# each make below it), so that no two runs take the same content stamp.
+# then runs the three configurations' checks and sign-off runs two at a
+# time (the third starts when one ends), at SIGNOFF_JOBS threads each. A
+# sign-off run of this block takes up to about 16 GB in its first minutes,
+# and three side by side took all 47 GB of the machine (run 19). In that
+# second part every database, and every file that the three share, is held
+# as built (HELD, passed to each make below it), so that no two runs take
+# the same content stamp.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_JOBS  ?= 5
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_SIDE  ?= 2
 HELD          ?=
 SIGNOFF_HELD   = -o $(OUT)/9_finish.odb -o $(OUT)/2_scan_swap.def -o $(OUT)/5_detail_place.def \
                  -o $(ECO_OUT)/9_finish.odb -o $(ECO_SRC)/src.hash -o $(ECO_OUT)/2_scan_swap.def \
@@ -371,7 +375,7 @@ SIGNOFF_HELD   = -o $(OUT)/9_finish.odb -o $(OUT)/2_scan_swap.def -o $(OUT)/5_de
 signoff: gds views $(OUT)/2_scan_swap.def $(OUT)/5_detail_place.def
 	$(MAKE) --no-print-directory eco $(ECO_SRC)/src.hash $(ECO_OUT)/2_scan_swap.def
 	$(MAKE) --no-print-directory spare $(SPARE_OUT)/2_scan_swap.def
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(SIGNOFF_HELD) HELD="$(SIGNOFF_HELD)" \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_SIDE) --output-sync=target $(SIGNOFF_HELD) HELD="$(SIGNOFF_HELD)" \
 	    NUM_THREADS=$(SIGNOFF_JOBS) signoff-1.0 eco-signoff spare-signoff
 
 # The checks and sign-off run of release 1.0

@@ -51,8 +51,8 @@ ends in **SIGNOFF PASS**, with the project's own checks passing in the same
 `make spare-signoff`: the floorplan and scan check with the spare plan, the
 scan shift through all twenty chains and the four-state reset check on its
 netlist, and the clock and delay-cell reports. `make signoff` builds the
-1.0, 1.1 and 1.2 layouts in turn and then runs the three sign-off runs side
-by side, so that every release stays buildable and judged from the same
+1.0, 1.1 and 1.2 layouts in turn and then runs the three sign-off runs two
+at a time, so that every release stays buildable and judged from the same
 checkout. The figures that rest on the SRAMs' typical-only timing views, and
 the power and IR drop, which take the SRAM power from the requirements, are
 estimates. Nothing stands in a pending list.
@@ -246,7 +246,7 @@ committed.
 |---|---|
 | `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0 and for 1.1, the assertion runs and the mutant proof, the boundary cases of ECO 1, the lock and design checks of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice; its stage needs the routed 1.1 layout, which CI does not build), the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design |
 | `make gds views` | The flow to GDS and the hand-off views (LEF, Liberty at SS, TT and FF from sign-off's parasitics, netlist, SPEF, SDC) in `build/kahayan_ctu` |
-| `make signoff` | The whole rebuild of 1.0, 1.1 and 1.2: the three layouts and their views in turn, then each release's own checks and sign-off run side by side at `SIGNOFF_JOBS` (5) threads each |
+| `make signoff` | The whole rebuild of 1.0, 1.1 and 1.2: the three layouts and their views in turn, then each release's own checks and sign-off run, two side by side, at `SIGNOFF_JOBS` (6) threads each |
 | `make eco-signoff` | ECO 1 alone on the built 1.0 layout: patch, layout, views, reports and its sign-off run |
 | `make eco-cases` | The limits run on the 1.0 and the patched RTL, with the boundary cases that the rule decides |
 | `make eco-handoff` | The hand-off package of release 1.1 in `build/kahayan_ctu_eco1/handoff` |
