@@ -143,8 +143,14 @@ carries this section: in a fresh clone beside the project's folder, where
 the lock check applies, with an empty `build/` and `HOME`, `make signoff`
 signs off 1.0, 1.1 and 1.2 against the recorded figures, `make
 spare-handoff` builds the package, and `signoff run
-signoff/kahayan_ctu_eco2.toml --release` applies the release bars. Run 19's
-record names the commit, the verdicts and the wall time.
+signoff/kahayan_ctu_eco2.toml --release` applies the release bars. Run 19
+did so on commit `67955d3`: SIGNOFF PASS for `kahayan_ctu` (30 passed),
+`kahayan_ctu_eco1` (31) and `kahayan_ctu_eco2` (31), each with the record
+check at 39 of 39, both view checks of the 1.2 package, and the release bars
+with 4 of 4 faults and nothing open. From the empty `build/`, `make signoff`
+took 71.4 minutes of wall time (the three layouts and views in turn 15.9,
+then the sign-off runs two at a time 55.5), `make spare-handoff` 0.4 and the
+release run 20.4. Only this paragraph and run records follow that commit.
 
 `make spare-handoff` builds the package of 1.2 into
 `build/kahayan_ctu_eco2/handoff`, with the files of the 1.0 package and the
