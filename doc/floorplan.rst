@@ -355,6 +355,13 @@ The distances are Manhattan, from a cell's centre to the centre of its
 nearest group's cells, as the floorplan check measures them on the 1.2
 layout.
 
+The spares stand on the rows, which stop a halo short of every macro. The
+layout has no placement blockage under its power straps (its DEF holds no
+blockage at all): the straps run on M5 to M9 above the cells, and the rails
+on M1 and M2 follow the rows. The rows and the halos are therefore the only
+keep-outs, and the floorplan check's halo item holds the spares outside the
+halos with every other cell.
+
 9.4 Ties, outputs and names
 ---------------------------
 

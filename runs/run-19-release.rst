@@ -12,7 +12,8 @@ so that the lock check applies, with an empty ``build/`` and ``HOME``:
 ``make signoff SIGNOFF_FLAGS= NUM_THREADS=8``, then ``make spare-handoff``,
 then ``signoff run signoff/kahayan_ctu_eco2.toml --release -j 8``. Two
 earlier calls of the same command did not finish (section 4). Nothing but
-run records and the README's wall time was committed after it.
+run records, the README's wall time and a paragraph of the floorplan
+description on keep-outs was committed after it.
 
 1 Verdicts
 ==========

@@ -150,7 +150,7 @@ check at 39 of 39, both view checks of the 1.2 package, and the release bars
 with 4 of 4 faults and nothing open. From the empty `build/`, `make signoff`
 took 71.4 minutes of wall time (the three layouts and views in turn 15.9,
 then the sign-off runs two at a time 55.5), `make spare-handoff` 0.4 and the
-release run 20.4. Only this paragraph and run records follow that commit.
+release run 20.4. Only this paragraph, run records and a paragraph of the floorplan description (section 9.3, on keep-outs) follow that commit.
 
 `make spare-handoff` builds the package of 1.2 into
 `build/kahayan_ctu_eco2/handoff`, with the files of the 1.0 package and the
