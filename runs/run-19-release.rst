@@ -133,5 +133,6 @@ first two sign-off runs had just started. Run 17 took about 2 h 20 min for
 - The local CI run of the first call failed its new step of 1.2: the lock
   check alone, which has nothing to compare without ``../shared/lock``, and
   a sign-off run that judges nothing fails. ``e3ba35d`` runs the lock and
-  design checks there (design 14 of 14 passed in the CI clone). The CI run
-  was not repeated as a whole; the landing's CI runs it.
+  design checks there (design 14 of 14 passed in the CI clone). Afterwards
+  ``bash .ci/run`` from a fresh clone of ``9d03bb0`` with an empty ``HOME``
+  and 4 threads passed all 8 steps in 13.6 minutes.
