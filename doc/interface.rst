@@ -153,18 +153,36 @@ next edge.
 The descriptor's limit field (bits 95:48, section 3.2 of the specification)
 is read as follows. A request whose bytes reach past the region gets status
 0xB (bounds), as does one whose ``base + offset`` carries out of bit 47.
-Nothing else differs between the releases.
 
-=========  ======================================  ======================================
-Release    Limit field                             Bounds fault when
-=========  ======================================  ======================================
-1.0        Size of the region in bytes             ``offset + E > limit``
-1.1        Offset of the region's last byte        ``offset + E - 1 > limit``
-=========  ======================================  ======================================
+==========  ======================================  ======================================
+Release     Limit field                             Bounds fault when
+==========  ======================================  ======================================
+1.0         Size of the region in bytes             ``offset + E > limit``
+1.1 to 1.3  Offset of the region's last byte        ``offset + E - 1 > limit``
+==========  ======================================  ======================================
 
 ``E`` is ``len``, or 1 where ``len`` is zero, and the sums are taken in 49
-bits. The release of a layout is named in the manifest of its hand-off
-package.
+bits.
+
+2.4 Reserved descriptor bits by release
+---------------------------------------
+
+Descriptor bits 126:121 are reserved (section 3.2 of the specification).
+Software writes them as zero on every release. From release 1.3 a request
+whose descriptor has any of them set gets status 0x9 (invalid descriptor),
+with the priority and result address given for that status in section 3.5
+of the specification. The releases read the bits as follows.
+
+==========  ============  ==============================================
+Release     Bits 126:121  Invalid descriptor (0x9) when
+==========  ============  ==============================================
+1.0 to 1.2  Ignored       Bit 120 is 0
+1.3         Checked       Bit 120 is 0, or any of bits 126:121 is 1
+==========  ============  ==============================================
+
+The limit rule of section 2.3 and this rule are the only differences between
+the releases at the ports and registers. The release of a layout is named in
+the manifest of its hand-off package.
 
 3 Ordering and contention
 =========================

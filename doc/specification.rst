@@ -72,7 +72,7 @@ Bits        Field
 103:96      Permission, one bit for each operation code
 119:104     Version, stored for software and never compared
 120         Valid
-126:121     Zero
+126:121     Reserved, written as zero (see below)
 127         Even parity over bits 126:0
 ==========  ============================================================
 
@@ -81,12 +81,25 @@ table below gives. From release 1.1 one descriptor can cover the whole 48-bit
 space (limit 0xFFFF_FFFF_FFFF, base 0). Software that writes descriptors must
 know the release of the block it runs on.
 
-=========  ======================================  ============================
-Release    Limit field                             Region covers offsets
-=========  ======================================  ============================
-1.0        Size of the region in bytes             0 to limit - 1
-1.1        Offset of the region's last byte        0 to limit
-=========  ======================================  ============================
+==========  ======================================  ============================
+Release     Limit field                             Region covers offsets
+==========  ======================================  ============================
+1.0         Size of the region in bytes             0 to limit - 1
+1.1 to 1.3  Offset of the region's last byte        0 to limit
+==========  ======================================  ============================
+
+Bits 126:121 are reserved, and software writes them as zero on every release.
+Releases 1.0 to 1.2 ignore them. Release 1.3 refuses a descriptor with any of
+them set, because a later format may give these bits a meaning that the block
+does not implement. Parity covers the reserved bits as written. The table
+below gives how each release reads them.
+
+==========  ==============================================================
+Release     Bits 126:121
+==========  ==============================================================
+1.0 to 1.2  Ignored
+1.3         Any bit set makes the descriptor invalid (status ``0x9``)
+==========  ==============================================================
 
 3.3 Page entry
 --------------
@@ -115,10 +128,11 @@ evaluated together and the status is chosen by priority (section 3.5).
 Check                 Condition for the fault
 ====================  ==========================================================
 Descriptor parity     The XOR of all 128 row bits is 1
-Invalid descriptor    Row bit 120 is 0
+Invalid descriptor    Row bit 120 is 0, or any of row bits 126:121 is 1
+                      (release 1.3; row bit 120 is 0 in releases 1.0 to 1.2)
 Permission            ``perm[op]`` is 0
-Bounds                ``offset + E - 1 > limit`` in 49 bits (release 1.1;
-                      ``offset + E > limit`` in release 1.0), or
+Bounds                ``offset + E - 1 > limit`` in 49 bits (releases 1.1 to
+                      1.3; ``offset + E > limit`` in release 1.0), or
                       ``base + offset`` carries out of bit 47
 Page crossing         ``R[15:0] + E > 0x10000`` in 17 bits
 Page parity           Some way with its valid bit set has odd parity
