@@ -409,6 +409,29 @@ if {![info exists ::env(CHECK_SPARE_PLAN)] || $::env(CHECK_SPARE_PLAN) eq ""} {
     source $::env(CHECK_SPARE_PLAN)
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+    # From release 1.3 on, CHECK_SPARE_USED names the ECO's list of the spare
+    # pins that it takes, each with its net. A listed pin must be on its
+    # listed net; every other spare pin keeps the rules of the plan.
+    set used_pins [dict create]
+    if {[info exists ::env(CHECK_SPARE_USED)] && $::env(CHECK_SPARE_USED) ne ""} {
+        source $::env(CHECK_SPARE_USED)
+        foreach connection $eco3_connections {
+            lassign $connection inst_name pin_name net_name
+            dict set used_pins $inst_name/$pin_name $net_name
+        }
+        set mismatched {}
+        dict for {pin_path net_name} $used_pins {
+            lassign [split $pin_path /] inst_name pin_name
+            set inst [$block findInst $inst_name]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+                lappend mismatched $pin_path
+            }
+        }
+        verdict [expr {[dict size $used_pins] > 0 && [llength $mismatched] == 0}] spare_used \
+            "[dict size $used_pins] spare pins listed by the ECO, [llength $mismatched] not on their listed net [lrange $mismatched 0 3]"
+    }
+
     # Counts of each cell type, in every group and in all
     set expected [dict create $spare_tie_master 1]
     foreach entry $spare_group_cells {
@@ -510,6 +533,9 @@ if {![info exists ::env(CHECK_SPARE_PLAN)] || $::env(CHECK_SPARE_PLAN) eq ""} {
             if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
                 continue
             }
+            if {[dict exists $used_pins [$inst getName]/[[$iterm getMTerm] getName]]} {
+                continue
+            }
             set net [$iterm getNet]
             set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
             if {$driver eq "NULL" || ![string match spare_* [[$driver getInst] getName]]
@@ -534,6 +560,9 @@ if {![info exists ::env(CHECK_SPARE_PLAN)] || $::env(CHECK_SPARE_PLAN) eq ""} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[dict exists $used_pins [$inst getName]/[[$iterm getMTerm] getName]]} {
                 continue
             }
             if {[llength [$net getBTerms]] > 0} {

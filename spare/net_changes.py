@@ -5,7 +5,9 @@
 # The flow's own reading of what a stage on a routed layout changed: each
 # net of the NETS section is compared by its pins and its routing
 # statements. Prints the counts and the first names of each kind; fails on
-# a DEF without a NETS section.
+# a DEF without a NETS section. With --layers it also names the layers on
+# which the wiring of those nets lies, before or after, from the wire
+# statements and the layers of each via.
 
 import argparse
 import re
@@ -43,11 +45,59 @@ def read_nets(path):
     return nets
 
 
+def read_via_layers(lef_files, def_files):
+    """Layers of every via that the LEF files and the DEFs' VIAS sections define."""
+    vias = {}
+    for path in lef_files:
+        via = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "VIA":
+                    via = words[1]
+                    vias[via] = set()
+                elif via and len(words) >= 2 and words[0] == "LAYER":
+                    vias[via].add(words[1])
+                elif via and words[:1] == ["END"] and words[1:2] == [via]:
+                    via = None
+    for path in def_files:
+        inside = False
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("VIAS "):
+                    inside = True
+                elif line.startswith("END VIAS"):
+                    break
+                elif inside:
+                    match = re.match(r"\s*-\s+(\S+)", line)
+                    if match:
+                        via = match.group(1)
+                        vias[via] = set()
+                    layers = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", line)
+                    if layers:
+                        vias[via].update(layers.groups())
+                    vias[via].update(re.findall(r"\+\s+RECT\s+(\S+)", line))
+    return vias
+
+
+def wiring_layers(wiring, vias):
+    layers = set(re.findall(r"\b(?:ROUTED|NEW)\s+(\S+)", wiring))
+    for name in re.findall(r"\)\s+([A-Za-z_]\w*)", wiring):
+        if name in ("RECT", "MASK", "VIRTUAL", "NEW"):
+            continue
+        if name not in vias:
+            raise SystemExit(f"net_changes: via {name} is not defined in the LEF or the DEFs")
+        layers.update(vias[name])
+    return layers
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF before the stage")
     parser.add_argument("--final", required=True, help="DEF after the stage")
     parser.add_argument("--prefix", default="spare_", help="name prefix of the stage's own nets")
+    parser.add_argument("--layers", action="store_true", help="name the layers of the changed wiring")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files that define the vias")
     args = parser.parse_args()
 
     start = read_nets(args.start)
@@ -63,6 +113,17 @@ def main():
     print(f"pins changed: {len(rewired)} {rewired[:4]}")
     print(f"wiring changed, pins equal: {len(rerouted)} {rerouted[:8]}")
     print(f"nets added or changed: {len(added) + len(rewired) + len(rerouted)}")
+    if args.layers:
+        vias = read_via_layers(args.lef, [args.start, args.final])
+        before, after = set(), set()
+        for name in removed + rewired + rerouted:
+            before |= wiring_layers(start[name][1], vias)
+        for name in added + rewired + rerouted:
+            after |= wiring_layers(final[name][1], vias)
+        order = lambda layer: (int(re.sub(r"\D", "", layer) or 0), layer.startswith("V"))
+        print(f"layers of the changed nets' wiring before: {' '.join(sorted(before, key=order))}")
+        print(f"layers of the changed nets' wiring after: {' '.join(sorted(after, key=order))}")
+        print(f"layers that change: {' '.join(sorted(before | after, key=order))}")
     return 0
 
 
