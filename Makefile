@@ -158,9 +158,13 @@ $(OUT)/final.def: $(OUT)/9_finish.odb
 # -----------------------------------------------------------------------------
 gds: $(OUT)/final.gds
 
-# The finish stage writes final.def; the GDS follows the stage's database,
-# since make reads the DEF's date before the stage has run.
-$(OUT)/final.gds: $(OUT)/9_finish.odb $(FLOW_DIR)/lib/gds_merge.py
+# The finish stage writes final.def beside its database, so the GDS follows
+# the stage's stamp. A rerun of the merge changes the GDS's sum, since the
+# GDS carries the time it was written, and with it the extraction's stamp.
+$(OUT)/final.gds.hash: $(OUT)/9_finish.odb FORCE
+	$(call stamp,$(FLOW_DIR)/lib/gds_merge.py $(OUT)/9_finish.hash)
+
+$(OUT)/final.gds: $(OUT)/final.gds.hash
 	$(call GDS_RUN,$(FLOW_DIR)/lib/gds_merge.py,$(OUT)/logs/gds_merge.log,\
 	    -rd def=$(OUT)/final.def -rd top=$(DESIGN) -rd out=$@ \
 	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeram.*' \
@@ -184,7 +188,10 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN).$(corner).lib) \
        $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef \
        $(VIEW_DIR)/$(DESIGN).sdc $(OUT)/final.gds
 
-$(VIEW_DIR)/constraints.stamp: $(SDC_FILES)
+$(VIEW_DIR)/constraints.hash: FORCE
+	$(call stamp,$(SDC_FILES))
+
+$(VIEW_DIR)/constraints.stamp: $(VIEW_DIR)/constraints.hash
 	@mkdir -p $(VIEW_DIR)/constraints
 	for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(VIEW_DIR)/constraints/$$(basename $$file); done
 	touch $@
@@ -210,8 +217,13 @@ $(EXTRACTION_DIR)/layout.sha256: $(OUT)/extraction.hash
 	    || { echo "sign-off extracted another DEF than $(OUT)/final.def (see $(SIGNOFF_CONFIG))"; exit 1; }
 	@mv $(OUT)/logs/extraction.sha256 $@
 
-$(VIEW_DIR)/$(DESIGN).%.lib: $(OUT)/9_finish.odb $(EXTRACTION_DIR)/layout.sha256 $(VIEW_DIR)/constraints.stamp \
-                             scripts/handoff_model.tcl
+# Timing models, one stamp a corner
+.PRECIOUS: $(VIEW_DIR)/$(DESIGN).%.lib.hash
+
+$(VIEW_DIR)/$(DESIGN).%.lib.hash: $(OUT)/9_finish.odb $(EXTRACTION_DIR)/layout.sha256 $(VIEW_DIR)/constraints.stamp FORCE
+	$(call stamp,scripts/handoff_model.tcl $(OUT)/9_finish.hash $(OUT)/extraction.hash $(VIEW_DIR)/constraints.hash)
+
+$(VIEW_DIR)/$(DESIGN).%.lib: $(VIEW_DIR)/$(DESIGN).%.lib.hash
 	@mkdir -p $(OUT)/logs
 	LIBERTY_CORNER=$* LIBERTY_DB=$(OUT)/9_finish.odb LIBERTY_FILE=$@ \
 	LIBERTY_SPEF=$(EXTRACTION_DIR)/parasitics/$(call corner_name,$*).spef \
@@ -223,7 +235,10 @@ $(VIEW_DIR)/$(DESIGN).spef: $(EXTRACTION_DIR)/layout.sha256
 	cp $(EXTRACTION_DIR)/parasitics/TT.spef $@
 
 # One session writes the abstract first, then the netlist and SDC
-$(VIEW_DIR)/$(DESIGN).lef: $(OUT)/9_finish.odb $(VIEW_DIR)/constraints.stamp $(FLOW_DIR)/lib/views.tcl
+$(VIEW_DIR)/$(DESIGN).lef.hash: $(OUT)/9_finish.odb $(VIEW_DIR)/constraints.stamp FORCE
+	$(call stamp,$(FLOW_DIR)/lib/views.tcl $(OUT)/9_finish.hash $(VIEW_DIR)/constraints.hash)
+
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN).lef.hash
 	@mkdir -p $(OUT)/logs
 	VIEW_SDC=$(VIEW_DIR)/constraints/$(notdir $(VIEW_SDC)) VIEW_DIR=$(VIEW_DIR) \
 	    $(call PNR_RUN,$(FLOW_DIR)/lib/views.tcl,$(OUT)/logs/views.log) > /dev/null \
@@ -408,9 +423,16 @@ clean:
 # -----------------------------------------------------------------------------
 # DEF copies and pictures
 # -----------------------------------------------------------------------------
-$(OUT)/%.def: $(OUT)/%.odb $(FLOW_DIR)/lib/write_def.tcl
+# Make deletes a file that a pattern rule made on the way to another unless
+# the file is precious, so the stamps of the pattern rules are marked so.
+.PRECIOUS: $(OUT)/%.def.hash
+
+$(OUT)/%.def.hash: $(OUT)/%.odb FORCE
+	$(call stamp,$(FLOW_DIR)/lib/write_def.tcl $(OUT)/$*.hash)
+
+$(OUT)/%.def: $(OUT)/%.def.hash
 	@mkdir -p $(OUT)/logs
-	DEF_SOURCE=$< DEF_TARGET=$@ $(call PNR_RUN,$(FLOW_DIR)/lib/write_def.tcl,$(OUT)/logs/$*.def.log) > /dev/null
+	DEF_SOURCE=$(OUT)/$*.odb DEF_TARGET=$@ $(call PNR_RUN,$(FLOW_DIR)/lib/write_def.tcl,$(OUT)/logs/$*.def.log) > /dev/null
 
 images: $(OUT)/images/5_detail_place.placement.png $(OUT)/images/5_detail_place.congestion.png \
         $(OUT)/images/final.layout.png
@@ -432,11 +454,13 @@ pnr-script:
 # -----------------------------------------------------------------------------
 # $(call floorplan_check,start_def,placed_def,log)
 floorplan_check = CHECK_START_DEF=$(1) CHECK_PLACED_DEF=$(2) CHECK_SPARE_PLAN=$(CHECK_SPARE_PLAN) \
+    CHECK_SPARE_USED=$(CHECK_SPARE_USED) \
     $(call PNR_RUN,scripts/check_floorplan.tcl,$(3)) > $(3).out 2>&1; status=$$?; \
     grep -E '^(PASS|FAIL) |passed, ' $(3).out || tail -20 $(3).out; exit $$status
 
 FLOORPLAN_CHECK_DEF ?= $(OUT)/5_detail_place.def
 CHECK_SPARE_PLAN    ?=
+CHECK_SPARE_USED    ?=
 check-floorplan: $(OUT)/2_scan_swap.def $(FLOORPLAN_CHECK_DEF)
 	@mkdir -p $(OUT)/logs
 	@$(call floorplan_check,$(OUT)/2_scan_swap.def,$(FLOORPLAN_CHECK_DEF),$(OUT)/logs/check_floorplan.log)
@@ -455,9 +479,14 @@ check-floorplan-bad:
 # -----------------------------------------------------------------------------
 # Netlists and equivalence
 # -----------------------------------------------------------------------------
-$(OUT)/%.v: $(OUT)/%.odb $(FLOW_DIR)/lib/write_netlist.tcl
+.PRECIOUS: $(OUT)/%.v.hash
+
+$(OUT)/%.v.hash: $(OUT)/%.odb FORCE
+	$(call stamp,$(FLOW_DIR)/lib/write_netlist.tcl $(OUT)/$*.hash)
+
+$(OUT)/%.v: $(OUT)/%.v.hash
 	@mkdir -p $(OUT)/logs
-	NETLIST_SOURCE=$< NETLIST_TARGET=$@ $(call PNR_RUN,$(FLOW_DIR)/lib/write_netlist.tcl,$(OUT)/logs/$*.netlist.log) > /dev/null
+	NETLIST_SOURCE=$(OUT)/$*.odb NETLIST_TARGET=$@ $(call PNR_RUN,$(FLOW_DIR)/lib/write_netlist.tcl,$(OUT)/logs/$*.netlist.log) > /dev/null
 
 # The last netlist of the placement flow against the RTL
 EQUIVALENCE_NETLIST ?= $(OUT)/5_detail_place.v
@@ -472,3 +501,6 @@ include eco/eco.mk
 
 # Release 1.2, spare cells on the 1.1 layout
 include spare/spare.mk
+
+# Release 1.3, ECO 3 on the spare cells of 1.2, metal masks alone
+include eco3/eco3.mk

@@ -146,8 +146,11 @@ eco-reports: $(ECO_OUT)/9_finish.odb $(ECO_OUT)/2_scan_swap.def
 	@$(ECO_SUB_MAKE) delay-cells
 
 # The floorplan check compares with the 1.0 floorplan
-$(ECO_OUT)/2_scan_swap.def: $(ECO_BASE)/2_scan_swap.def
-	cp $< $@
+$(ECO_OUT)/2_scan_swap.def.hash: $(ECO_BASE)/2_scan_swap.def FORCE
+	$(call stamp,$(ECO_BASE)/2_scan_swap.def.hash)
+
+$(ECO_OUT)/2_scan_swap.def: $(ECO_OUT)/2_scan_swap.def.hash
+	cp $(ECO_BASE)/2_scan_swap.def $@
 
 # Places of the ECO's cells over the layout
 eco-picture: $(ECO_OUT)/9_finish.odb

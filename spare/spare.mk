@@ -21,9 +21,12 @@ ifneq ($(OUT),$(SPARE_OUT))
 # Cone counts and group points from the 1.1 netlist and routed layout
 spare-plan: $(SPARE_OUT)/plan/plan.tcl
 
-$(SPARE_OUT)/start.v: $(ECO_OUT)/9_finish.odb $(FLOW_DIR)/lib/write_netlist.tcl
+$(SPARE_OUT)/start.hash: $(ECO_OUT)/9_finish.odb FORCE
+	$(call stamp,$(FLOW_DIR)/lib/write_netlist.tcl $(ECO_OUT)/9_finish.hash)
+
+$(SPARE_OUT)/start.v: $(SPARE_OUT)/start.hash
 	@mkdir -p $(SPARE_OUT)/logs
-	NETLIST_SOURCE=$< NETLIST_TARGET=$@ \
+	NETLIST_SOURCE=$(ECO_OUT)/9_finish.odb NETLIST_TARGET=$@ \
 	    $(call PNR_RUN,$(FLOW_DIR)/lib/write_netlist.tcl,$(SPARE_OUT)/logs/start.netlist.log) > /dev/null
 
 $(SPARE_OUT)/plan.hash: $(SPARE_OUT)/start.v $(ECO_OUT)/final.def FORCE
@@ -81,9 +84,11 @@ spare-reports: spare-check
 	@$(SPARE_SUB_MAKE) clock-report
 	@$(SPARE_SUB_MAKE) delay-cells
 
-$(SPARE_OUT)/2_scan_swap.def: $(ECO_BASE)/2_scan_swap.def
-	@mkdir -p $(SPARE_OUT)
-	cp $< $@
+$(SPARE_OUT)/2_scan_swap.def.hash: $(ECO_BASE)/2_scan_swap.def FORCE
+	$(call stamp,$(ECO_BASE)/2_scan_swap.def.hash)
+
+$(SPARE_OUT)/2_scan_swap.def: $(SPARE_OUT)/2_scan_swap.def.hash
+	cp $(ECO_BASE)/2_scan_swap.def $@
 
 # Nets whose wiring differs from the 1.1 layout, the flow's own reading
 spare-nets: $(SPARE_OUT)/9_finish.odb
