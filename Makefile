@@ -364,34 +364,38 @@ xcheck-bad:
 # -----------------------------------------------------------------------------
 # The floorplan check holds the placed design, whose DEF the floorplan fault
 # of sign-off plants in, and the routed design to the scan and layer
-# targets. ECO 1 is applied to the 1.0 layout (release 1.1) and the spare
-# groups to the 1.1 layout (release 1.2), each signed off in its own
-# configuration. A repeat from a clean checkout runs with SIGNOFF_FLAGS
-# empty, so that sign-off's record check holds it to the recorded figures;
-# a release runs with --release.
+# targets. ECO 1 is applied to the 1.0 layout (release 1.1), the spare
+# groups to the 1.1 layout (release 1.2) and ECO 3 to the spares of the 1.2
+# layout (release 1.3), each signed off in its own configuration. A repeat
+# from a clean checkout runs with SIGNOFF_FLAGS empty, so that sign-off's
+# record check holds it to the recorded figures; a release runs with
+# --release.
 #
 # The stages need the layouts before them, not their sign-off verdicts. So
-# make signoff first builds the three layouts and their views in turn, and
-# then runs the three configurations' checks and sign-off runs two at a
-# time (the third starts when one ends), at SIGNOFF_JOBS threads each. A
-# sign-off run of this block takes up to about 16 GB in its first minutes,
-# and three side by side took all 47 GB of the machine (run 19). In that
-# second part every database, and every file that the three share, is held
-# as built (HELD, passed to each make below it), so that no two runs take
-# the same content stamp.
+# make signoff first builds the four layouts and their views in turn, and
+# then runs the four configurations' checks and sign-off runs two at a time
+# (the next starts when one ends), at SIGNOFF_JOBS threads each. A sign-off
+# run of this block takes up to about 16 GB in its first minutes, and three
+# side by side took all 47 GB of the machine (run 19). In that second part
+# every database, and every file that the runs share, is held as built
+# (HELD, passed to each make below it), so that no two runs take the same
+# content stamp.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_SIDE  ?= 2
 HELD          ?=
 SIGNOFF_HELD   = -o $(OUT)/9_finish.odb -o $(OUT)/2_scan_swap.def -o $(OUT)/5_detail_place.def \
                  -o $(ECO_OUT)/9_finish.odb -o $(ECO_SRC)/src.hash -o $(ECO_OUT)/2_scan_swap.def \
-                 -o $(SPARE_OUT)/9_finish.odb -o $(SPARE_OUT)/2_scan_swap.def -o $(SPARE_OUT)/plan/plan.tcl
+                 -o $(SPARE_OUT)/9_finish.odb -o $(SPARE_OUT)/2_scan_swap.def -o $(SPARE_OUT)/plan/plan.tcl \
+                 -o $(ECO3_OUT)/9_finish.odb -o $(ECO3_SRC)/src.hash -o $(ECO3_OUT)/2_scan_swap.def \
+                 -o $(ECO3_OUT)/patch/patch.tcl
 
 signoff: gds views $(OUT)/2_scan_swap.def $(OUT)/5_detail_place.def
 	$(MAKE) --no-print-directory eco $(ECO_SRC)/src.hash $(ECO_OUT)/2_scan_swap.def
 	$(MAKE) --no-print-directory spare $(SPARE_OUT)/2_scan_swap.def
+	$(MAKE) --no-print-directory eco3 eco3-synth $(ECO3_SRC)/src.hash $(ECO3_OUT)/2_scan_swap.def
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_SIDE) --output-sync=target $(SIGNOFF_HELD) HELD="$(SIGNOFF_HELD)" \
-	    NUM_THREADS=$(SIGNOFF_JOBS) signoff-1.0 eco-signoff spare-signoff
+	    NUM_THREADS=$(SIGNOFF_JOBS) signoff-1.0 eco-signoff spare-signoff eco3-signoff
 
 # The checks and sign-off run of release 1.0
 signoff-1.0:

@@ -93,9 +93,11 @@ $(ECO3_OUT)/patch/patch.tcl: $(ECO3_OUT)/patch.hash
 # Connections, routing and the final database
 # -----------------------------------------------------------------------------
 # Stage 1 connects the spares on the routed 1.2 database and unroutes the
-# changed nets. Stage 2 routes them in a scratch session where every other
-# wire is held, and splices them into stage 1's DEF, which is the final
-# DEF. Stage 3 reads it into the final database, extracts and times it.
+# changed nets. Stage 2 gives back the old wires on M4 and above of the
+# nets that reached V4 (reuse.py), routes the rest in a scratch session
+# where every other wire is held, and splices the routes into stage 1's
+# DEF, which is the final DEF. Stage 3 reads it into the final database,
+# extracts and times it.
 .PHONY: eco3-route eco3-finish
 
 ECO3_RUN = BUILD_DIR=$(ECO3_OUT) ECO3_PATCH=$(ECO3_OUT)/patch/patch.tcl ECO3_SETTINGS=eco3/settings.tcl
@@ -114,15 +116,21 @@ $(ECO3_OUT)/1_connect.odb: $(ECO3_OUT)/1_connect.hash
 	@grep -h "^ECO3:" $(ECO3_OUT)/logs/1_connect.log
 
 $(ECO3_OUT)/2_route.hash: $(ECO3_OUT)/1_connect.odb FORCE
-	$(call stamp,eco3/route_changed.tcl eco3/splice_def.py eco3/settings.tcl $(LIB_SCRIPTS) $(ECO3_OUT)/1_connect.hash)
+	$(call stamp,eco3/reuse.py eco3/route_changed.tcl eco3/splice_def.py eco3/settings.tcl $(LIB_SCRIPTS) \
+	    $(ECO3_OUT)/1_connect.hash)
 
 $(ECO3_OUT)/final.def: $(ECO3_OUT)/2_route.hash
-	$(ECO3_RUN) ECO3_PATCHED_DEF=$(ECO3_OUT)/1_connect.def ECO3_ROUTED_DEF=$(ECO3_OUT)/2_route.scratch.def \
+	python3 eco3/reuse.py --start $(SPARE_OUT)/final.def --patched $(ECO3_OUT)/1_connect.def \
+	    --patch $(ECO3_OUT)/patch/patch.tcl --nets $(ECO3_OUT)/patch/changed_nets.txt \
+	    --out $(ECO3_OUT)/2_route.kept.def --owners $(ECO3_OUT)/2_route.owners
+	$(ECO3_RUN) ECO3_PATCHED_DEF=$(ECO3_OUT)/2_route.kept.def ECO3_ROUTED_DEF=$(ECO3_OUT)/2_route.scratch.def \
+	ECO3_OWNERS=$(ECO3_OUT)/2_route.owners ECO3_DROPPED=$(ECO3_OUT)/2_route.dropped \
 	    $(call PNR_RUN,eco3/route_changed.tcl,$(ECO3_OUT)/logs/2_route.log) > /dev/null 2>&1 \
 	    || { tail -30 $(ECO3_OUT)/logs/2_route.log; exit 1; }
 	@grep -h "^ECO3:" $(ECO3_OUT)/logs/2_route.log
-	python3 eco3/splice_def.py --patched $(ECO3_OUT)/1_connect.def --routed $(ECO3_OUT)/2_route.scratch.def \
-	    --nets $(ECO3_OUT)/patch/changed_nets.txt --out $@
+	python3 eco3/splice_def.py --patched $(ECO3_OUT)/2_route.kept.def --routed $(ECO3_OUT)/2_route.scratch.def \
+	    --nets $(ECO3_OUT)/patch/changed_nets.txt --owners $(ECO3_OUT)/2_route.owners \
+	    --dropped $(ECO3_OUT)/2_route.dropped --out $@
 
 $(ECO3_OUT)/9_finish.hash: $(ECO3_OUT)/final.def FORCE
 	$(call stamp,eco3/finish.tcl $(LIB_SCRIPTS) $(ECO3_OUT)/2_route.hash)

@@ -24,6 +24,11 @@ write_db $::env(ECO3_OUT_DB)
 extract_for_timing $::env(ECO3_OUT_SPEF)
 report_stage 9_finish
 
+# Slew and capacitance limits, every pin of the block
+report_check_types -max_slew -max_capacitance -violators > $report_dir/9_finish.limits.rpt
+set limit_misses [llength [regexp -all -inline {VIOLATED} [read_file $report_dir/9_finish.limits.rpt]]]
+puts "ECO3: $limit_misses slew or capacitance misses ([file tail $report_dir/9_finish.limits.rpt])"
+
 # Worst path through each unit's new term, at each corner
 set channel [open $report_dir/9_finish.eco3_paths.rpt w]
 foreach corner {ss ff} {

@@ -6,12 +6,14 @@
 # ~row[120] | row[121] | ... | row[126]. The registers give QN alone, so
 # with qK the QN of row bit K the new term is
 #
-#   invalid = NAND(NOR(NAND(q121, q122), NAND(q123, q124)),
-#                  NOR(NAND(q125, q126), q120))
+#   invalid = BUF(NAND(NOR(NAND(q121, q122), NAND(q123, q124)),
+#                      NOR(NAND(q125, q126), q120)))
 #
-# six two-input gates a unit. The loads of q120 that decide the status (all
-# but the parity tree and the scan chain) move to the new term, whose
-# polarity is that of q120.
+# six two-input gates and a buffer a unit. The loads of q120 that decide
+# the status (all but the parity tree and the scan chain) move to the new
+# term, whose polarity is that of q120. The buffer drives the old route of
+# q120 to those loads, which a NAND2x1 spare drove to 340 ps of slew at the
+# slow corner, over the 320 ps limit.
 
 import argparse
 import collections
@@ -35,7 +37,8 @@ ROLES = (
     ("reserved_125_126", "nand", (125, 126)),
     ("clear_121_124",    "nor",  ("reserved_121_122", "reserved_123_124")),
     ("valid_125_126",    "nor",  ("reserved_125_126", 120)),
-    ("invalid",          "nand", ("clear_121_124", "valid_125_126")),
+    ("invalid_term",     "nand", ("clear_121_124", "valid_125_126")),
+    ("invalid",          "buf",  ("invalid_term",)),
 )
 
 # Spares that can serve a role, with the pins of its two inputs and the
@@ -45,9 +48,10 @@ FORMS = {
     "nand": {"NAND2": (("A", "B"), ()), "AOI21": (("A1", "A2"), ("B",)),
              "OAI21": (("A1", "B"), ("A2",)), "AOI22": (("A1", "A2"), ("B1", "B2"))},
     "nor":  {"NOR2": (("A", "B"), ())},
+    "buf":  {"BUF": (("A",), ())},
 }
-# The term that drives the long net to the status loads takes a plain NAND2
-PLAIN = {"invalid": "NAND2"}
+# The last gate takes a plain NAND2, ahead of the buffer
+PLAIN = {"invalid_term": "NAND2"}
 
 
 def base_function(cell):
@@ -157,10 +161,20 @@ def unit_nets(unit, cells, places):
     return nets
 
 
+def group_of(inst):
+    return re.match(r"spare_(g\d+)_", inst).group(1)
+
+
 def cost(units, mapping, places):
+    """Wire of every net that the change touches. The buffer must stand in
+    the group of the gate that it follows, so that the gate's output stays
+    short and the buffer drives the long route."""
     total = 0.0
     for unit in units:
-        total += sum(hpwl(points) for points in unit_nets(unit, mapping[unit["port"]], places).values())
+        cells = mapping[unit["port"]]
+        if group_of(cells["invalid"]) != group_of(cells["invalid_term"]):
+            return float("inf")
+        total += sum(hpwl(points) for points in unit_nets(unit, cells, places).values())
     return total
 
 
@@ -182,6 +196,8 @@ def best_in_group(unit, group_cells, places):
             continue
         cells = dict(zip(names, choice))
         value = cost([unit], {unit["port"]: cells}, places)
+        if value == float("inf"):
+            continue
         if best is None or value < best[0]:
             best = (value, cells)
     return best

@@ -17,13 +17,14 @@ gds   = "build/kahayan_ctu_eco3/final.gds"
 # Frozen layout
 # -----------------------------------------------------------------------------
 # The stage starts from the routed layout of release 1.2. Its cells, fill
-# and places stay; only the wiring of the changed nets differs. The new
-# routes run on M2 to M4 with the pins' V1, and the four row-bit-120 nets
-# lose their old routes to the status loads, which ran up to M7.
+# and places stay, and only the wiring of the changed nets differs. New
+# routes run on M2 to M4 with V1 onto the pins; the old wires of the changed
+# nets on M4 and above are kept and joined from below. The masks that change
+# are M1 to M4 and V1 to V3, so every layer from V4 up is held.
 [frozen]
 start  = "build/kahayan_ctu_eco2/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # Targets from the estimate, committed before any sign-off reading of the
 # frozen figures. The mapping takes 24 spares and adds no cell. The flow's

@@ -10,6 +10,7 @@
 # statements and the layers of each via.
 
 import argparse
+import collections
 import re
 import sys
 
@@ -80,15 +81,31 @@ def read_via_layers(lef_files, def_files):
     return vias
 
 
-def wiring_layers(wiring, vias):
-    layers = set(re.findall(r"\b(?:ROUTED|NEW)\s+(\S+)", wiring))
-    for name in re.findall(r"\)\s+([A-Za-z_]\w*)", wiring):
-        if name in ("RECT", "MASK", "VIRTUAL", "NEW"):
+def wiring_shapes(wiring, vias):
+    """Shapes of a net's wiring, each as (layer, geometry), a via on each of its layers."""
+    shapes = []
+    for element in re.split(r"\b(?:ROUTED|NEW)\s+", wiring):
+        words = element.replace(";", " ").split()
+        if not words:
             continue
-        if name not in vias:
-            raise SystemExit(f"net_changes: via {name} is not defined in the LEF or the DEFs")
-        layers.update(vias[name])
-    return layers
+        layer = words[0]
+        points, last = [], None
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", element.split("RECT")[0]):
+            last = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)) if last else (int(x), int(y))
+            points.append(last)
+        tail = [w for w in words if re.match(r"^[A-Za-z_]\w*$", w) and w not in ("RECT", "MASK", "VIRTUAL")]
+        via = tail[-1] if len(tail) > 1 else None
+        rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", element)
+        if rect:
+            shapes.append((layer, ("rect", points[0], tuple(int(v) for v in rect.groups()))))
+        for start, end in zip(points, points[1:]):
+            shapes.append((layer, ("wire",) + tuple(sorted((start, end)))))
+        if via:
+            if via not in vias:
+                raise SystemExit(f"net_changes: via {via} is not defined in the LEF or the DEFs")
+            for via_layer in vias[via]:
+                shapes.append((via_layer, ("via", via, points[-1])))
+    return shapes
 
 
 def main():
@@ -115,15 +132,23 @@ def main():
     print(f"nets added or changed: {len(added) + len(rewired) + len(rerouted)}")
     if args.layers:
         vias = read_via_layers(args.lef, [args.start, args.final])
-        before, after = set(), set()
+        before, after = collections.Counter(), collections.Counter()
         for name in removed + rewired + rerouted:
-            before |= wiring_layers(start[name][1], vias)
+            before.update(wiring_shapes(start[name][1], vias))
         for name in added + rewired + rerouted:
-            after |= wiring_layers(final[name][1], vias)
+            after.update(wiring_shapes(final[name][1], vias))
+        changed = collections.Counter()
+        for shape in set(before) | set(after):
+            if before[shape] != after[shape]:
+                changed[shape[0]] += abs(before[shape] - after[shape])
         order = lambda layer: (int(re.sub(r"\D", "", layer) or 0), layer.startswith("V"))
-        print(f"layers of the changed nets' wiring before: {' '.join(sorted(before, key=order))}")
-        print(f"layers of the changed nets' wiring after: {' '.join(sorted(after, key=order))}")
-        print(f"layers that change: {' '.join(sorted(before | after, key=order))}")
+        layers = sorted(set(layer for layer, _ in before) | set(layer for layer, _ in after), key=order)
+        print("shapes of the changed nets by layer, before, after, differing (any net):")
+        for layer in layers:
+            print(f"  {layer:<4} {sum(v for k, v in before.items() if k[0] == layer):>6} "
+                  f"{sum(v for k, v in after.items() if k[0] == layer):>6} {changed[layer]:>6}")
+        print(f"layers that change: {' '.join(sorted(changed, key=order))}")
+        print(f"layers whose shapes are all kept: {' '.join(l for l in layers if l not in changed)}")
     return 0
 
 
