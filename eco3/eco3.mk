@@ -222,4 +222,24 @@ eco3-check-lef:
 eco3-check-liberty:
 	@$(ECO3_SUB_MAKE) check-liberty
 
+# Worst setup and hold path through each unit's new term, one session per
+# mode and corner, on the parasitics of sign-off's run
+.PHONY: eco3-cones
+
+ECO3_SIGNOFF_DIR ?= $(BUILD)/signoff/$(ECO3_NAME)
+ECO3_CONES = $(foreach mode,func shift,$(foreach corner,ss ff,$(ECO3_OUT)/cones/$(mode).$(corner).txt))
+
+eco3-cones: $(ECO3_CONES)
+	@cat $^ | grep -v "^#" | tee $(ECO3_OUT)/reports/cone_paths.rpt
+
+$(ECO3_OUT)/cones/%.txt: $(ECO3_OUT)/9_finish.odb eco3/cone_paths.tcl FORCE
+	@mkdir -p $(dir $@) $(ECO3_OUT)/logs $(ECO3_OUT)/reports
+	@test -s $(ECO3_SIGNOFF_DIR)/parasitics/$(call corner_name,$(word 2,$(subst ., ,$*))).spef \
+	    || { echo "no sign-off parasitics in $(ECO3_SIGNOFF_DIR)"; exit 1; }
+	CONE_DB=$(ECO3_OUT)/9_finish.odb CONE_OUT=$@ CONE_MODE=$(word 1,$(subst ., ,$*)) \
+	CONE_CORNER=$(word 2,$(subst ., ,$*)) CONE_SDC=constraints/$(DESIGN).$(word 1,$(subst ., ,$*)).sdc \
+	CONE_SPEF=$(ECO3_SIGNOFF_DIR)/parasitics/$(call corner_name,$(word 2,$(subst ., ,$*))).spef \
+	    $(call PNR_RUN,eco3/cone_paths.tcl,$(ECO3_OUT)/logs/cones_$*.log) > /dev/null \
+	    || { tail -20 $(ECO3_OUT)/logs/cones_$*.log; exit 1; }
+
 endif

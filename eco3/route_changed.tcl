@@ -68,11 +68,14 @@ set tech [ord::get_db_tech]
 set landing_via [$tech findVia VIA34]
 set landing_layer [$tech findLayer M3]
 set landing_top [$tech findLayer M4]
+set landing_cut [$tech findLayer V3]
 foreach box [$landing_via getBoxes] {
     if {[$box getTechLayer] eq $landing_layer} {
         set landing_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     } elseif {[$box getTechLayer] eq $landing_top} {
         set landing_top_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[$box getTechLayer] eq $landing_cut} {
+        set landing_cut_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 
@@ -232,8 +235,9 @@ foreach owner $owners {
     set joined $key
     set groups [lsort -unique [dict values $group_of]]
 
-    # Held pieces: everything but the landings, whose M4 part is held only
-    # where the landing stays
+    # Held pieces: everything but the landings, whose M4 part and cut are
+    # held only where the landing stays, so that new cuts keep their spacing
+    # to it
     set hold [odb::dbNet_create $block eco3_hold_$owner]
     $hold setSigType SIGNAL
     set swire [odb::dbSWire_create $hold ROUTED]
@@ -244,6 +248,7 @@ foreach owner $owners {
             if {$via eq $landing_via} {
                 if {[dict exists $joined $index]} {
                     odb::dbSBox_create $swire $landing_top {*}[offset_box $landing_top_box $x $y] NONE
+                    odb::dbSBox_create $swire $landing_cut {*}[offset_box $landing_cut_box $x $y] NONE
                 } else {
                     puts $dropped_channel "$owner $x $y"
                 }
@@ -291,6 +296,32 @@ set layers $eco3_layers
 set_routing_layers -signal $layers
 global_route -congestion_report_file $report_dir/eco3_global_route.congestion.rpt -verbose
 
+# The held cut of a kept landing has its M3 enclosure in the landing's pin,
+# which belongs to another net in this session, so the router reports it as
+# an enclosure miss of the held net alone. In the final DEF the via is whole.
+# Such reports are counted apart; every other one counts.
+proc routing_violations {report} {
+    set counted 0
+    set landing_cuts 0
+    if {![file exists $report]} {
+        return [list 0 0]
+    }
+    foreach {- type sources} [regexp -all -inline {violation type: (\S+)\s+srcs: ([^\n]*)} [read_file $report]] {
+        set held 1
+        foreach source $sources {
+            if {![string match net:eco3_hold_* $source]} {
+                set held 0
+            }
+        }
+        if {$held && $type eq "Lef58Enclosure"} {
+            incr landing_cuts
+        } else {
+            incr counted
+        }
+    }
+    return [list $counted $landing_cuts]
+}
+
 # A further call goes on from the wires left and may close the last knots
 set drc_report $report_dir/eco3_detail_route.drc.rpt
 for {set round 0} {$round < 3} {incr round} {
@@ -299,11 +330,8 @@ for {set round 0} {$round < 3} {incr round} {
         -bottom_routing_layer [lindex [split $layers -] 0] \
         -top_routing_layer [lindex [split $layers -] 1] \
         -verbose 1
-    set violations 0
-    if {[file exists $drc_report]} {
-        set violations [llength [regexp -all -inline {violation type} [read_file $drc_report]]]
-    }
-    puts "ECO3: detailed route round $round, $violations violations"
+    lassign [routing_violations $drc_report] violations landing_cuts
+    puts "ECO3: detailed route round $round, $violations violations ($landing_cuts enclosure reports of kept landing cuts apart)"
     if {$violations == 0} {
         break
     }
