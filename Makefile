@@ -21,7 +21,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds views signoff signoff-1.0 signoff-early ci-flow \
+.PHONY: all synth floorplan place cts route finish gds views layouts signoff signoff-1.0 signoff-early ci-flow \
         check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report delay-cells assertion-runs mutant-proof mutant-proof-bad scan-sim scan-sim-bad xcheck xcheck-bad clean FORCE
 
 all: gds views
@@ -390,10 +390,13 @@ SIGNOFF_HELD   = -o $(OUT)/9_finish.odb -o $(OUT)/2_scan_swap.def -o $(OUT)/5_de
                  -o $(ECO3_OUT)/9_finish.odb -o $(ECO3_SRC)/src.hash -o $(ECO3_OUT)/2_scan_swap.def \
                  -o $(ECO3_OUT)/patch/patch.tcl
 
-signoff: gds views $(OUT)/2_scan_swap.def $(OUT)/5_detail_place.def
+# The layouts and views of the four releases, in turn
+layouts: gds views $(OUT)/2_scan_swap.def $(OUT)/5_detail_place.def
 	$(MAKE) --no-print-directory eco $(ECO_SRC)/src.hash $(ECO_OUT)/2_scan_swap.def
 	$(MAKE) --no-print-directory spare $(SPARE_OUT)/2_scan_swap.def
 	$(MAKE) --no-print-directory eco3 eco3-synth $(ECO3_SRC)/src.hash $(ECO3_OUT)/2_scan_swap.def
+
+signoff: layouts
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_SIDE) --output-sync=target $(SIGNOFF_HELD) HELD="$(SIGNOFF_HELD)" \
 	    NUM_THREADS=$(SIGNOFF_JOBS) signoff-1.0 eco-signoff spare-signoff eco3-signoff
 
