@@ -186,6 +186,25 @@ ECO 1's history stays as recorded in run 16: its goals of 2,400 cells and
 round, so its estimate is the plan's cell count and the flow's own
 comparison of its DEF with the 1.1 DEF.
 
+1.6 Release 1.2 review
+----------------------
+
+Release 1.2 was read again before release 1.3 (ECO 3 on the spares). The
+findings are listed below.
+
+=====  ===============================================  ========  ==================================================  ============================  ========
+ID     Failing case                                     Severity  Fix or reason for none                              Test or run                   State
+=====  ===============================================  ========  ==================================================  ============================  ========
+R6-1   The DEF copies, the netlists, the GDS and the    Minor     Each of these follows a stamp of its script and of  After a full build, every     see run 21
+       views follow file dates, so a new checkout                 the stamp of its source stage, as the layout        committed file given a new
+       writes the 1.0 netlist and the scan-swap DEF               stages do                                           date; the next make signoff's
+       again with no change of content                                                                                layout part runs nothing
+R6-2   The 1.2 layout's DRC adds LIG.LISD.S.7 and       Minor     None: every marker lies inside one TIELOx1 or       The markers read against the  listed
+       V1.S.4 and more V0.S.1 markers, at the spares,             DFFHQNx1 and comes from the cell itself, not from   cell outlines of the 1.2
+       in layers that no metal-only change can mend               the abutment; the 1.2 base layers stay as           layout and on each cell
+                                                                  released (floorplan description, section 9.6)       alone (run 20)
+=====  ===============================================  ========  ==================================================  ============================  ========
+
 2 Runs
 ======
 
@@ -211,6 +230,11 @@ bench run, model or layout figure passed in every run listed.
   the worst path of each mode and corner before and after (R5-3).
 - The release run 19 of 1.2 from a fresh clone with an empty ``build/``:
   each ECO stage runs once in ``make signoff`` (R5-1).
+- The whole sign-off run 20 of release 1.3 and its record: the markers of
+  the 1.2 DRC against the cell outlines (R6-2).
+- The release run 21 of 1.3 from a fresh clone: after ``make signoff`` and
+  a new date on every committed file, the layout part of a second
+  ``make signoff`` runs nothing (R6-1).
 - ``make assertion-runs``: the ``resets`` run of the RTL with every assertion
   from all ones and three random starts (R3-2).
 - ``make model``: both Murphi models pass, the pipeline in 99 s and the

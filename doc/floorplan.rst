@@ -393,3 +393,74 @@ The picture of run 18 (``runs/images/run-18-spares.png``) shows the groups
 in red over the 1.2 layout. The spares are counted in the README as their
 own class, beside logic, delay and hold cells, and clock tree, and like taps
 and fill they are physical provisions, not logic.
+
+9.6 Base-layer markers of the spares
+------------------------------------
+
+Sign-off's DRC of the 1.2 layout reports two rules that the 1.0 and 1.1
+layouts did not break, LIG.LISD.S.7 and V1.S.4, and 19 more V0.S.1 markers.
+Every marker of these three rules in the drawn windows was read against the
+outlines of the placed cells and against the kit shapes that each cell puts
+there. Each one lies wholly inside one cell, at least 44 nm from its
+outline, and both shapes that it measures belong to that cell. No marker
+spans or touches a shared cell edge. The markers and the cells that draw
+them are listed below.
+
+=============  =======  ==========================  ========  ====================================
+Rule           Markers  Drawn by                    Per cell  Shapes in the cell (deck's limit)
+=============  =======  ==========================  ========  ====================================
+LIG.LISD.S.7   76       TIELOx1, 19 cells           4         LIG 14 nm from a LISD end (15 nm)
+V0.S.1         19       TIELOx1, 19 cells           1         V0 corners 26.6 nm apart (27 nm)
+V0.S.1         97       ICGx2 to ICGx8DC, 97 cells  1         Clock gates, as in 1.1
+V1.S.4         21       DFFHQNx1, 21 cells          1         V1 corners 26.9 nm apart (27 nm)
+=============  =======  ==========================  ========  ====================================
+
+The neighbours make no difference. Of the 20 tie cells in the window
+layouts (margins included), 8 stand beside a NAND2x1 or NOR2x1 and 12
+beside fill, a tap cell or logic, and every one carries four LIG.LISD.S.7 markers and one V0.S.1 marker.
+Every one of the 22 DFFHQNx1 there carries one V1.S.4 marker. The
+markers therefore come with the two cell types that are new to the layout,
+not with where they were placed. The V1 and M2 shapes of V1.S.4 are part of
+the flip-flop's own layout, one V1 ending its M2 with a 5 nm end-cap and
+one inside a longer M2, so like the base layers they change only with
+another cell. The 1.2 base layers stay as released, and no metal-only
+change can remove any of these markers. Note that the two LIG.LISD.S.7 edges of TIELOx1 face each
+other with 12 nm of overlap. The deck measures the 15 nm corner value in
+Euclidean mode and so reports facing edges too, which LIG.LISD.S.6 allows
+at 14 nm.
+
+A filler between cells, another order in the group or the tie-high cell
+does not remove any of these markers. The deck's results on small layouts
+of kit cells, in N and FS rows, are listed below.
+
+========================================================  ============  ======  ======
+Test layout                                               LIG.LISD.S.7  V0.S.1  V1.S.4
+========================================================  ============  ======  ======
+TIELOx1 alone (LVT, SLVT or RVT)                          4             1       0
+TIEHIx1 alone                                             4             1       0
+NAND2x1, TIELOx1 and NOR2x1 at abutment                   4             1       0
+The same with a FILLERxp5 at each side of TIELOx1         4             1       0
+TIELOx1 and DFFHQNx1 with spare gates above and below     4             1       1
+DFFHQNx1 alone (any threshold, also x2 and x3)            0             0       1
+DFFHQNx1 between SDFHx1, or beside NOR2x1 and a tap cell  0             0       1
+DFFLQNx1 alone (also x2 and x3)                           0             0       0
+SDFHx1 alone                                              0             0       0
+========================================================  ============  ======  ======
+
+The count follows the number of these cells. Each tie cell adds four
+LIG.LISD.S.7 markers and one V0.S.1 marker, and each DFFHQNx1 adds one
+V1.S.4 marker. No tie cell of the kit avoids them, so a later insertion
+lowers them only with fewer tie cells, for example one tie cell for two
+neighbouring groups at the cost of longer tie nets. For the register,
+DFFLQNx1 has the width of DFFHQNx1 (1.08 um) and passes all three rules.
+It captures on the falling edge, so a fix that needs a rising-edge register
+puts one of the group's INVx2 on its clock. SDFHx1, the block's own
+register, passes as well but is a scan flip-flop, which the floorplan check
+excludes for spares (9.4). Sign-off counts all three rules among those that
+stock cells break and does not judge them, so the markers stand with the
+clock gates' V0.S.1 markers that every release since 1.0 has carried.
+
+The deck ran on 103 of the die's 513 windows, whose cores hold 19 of the
+54 tie cells and 21 of the 54 flip-flops. Over the whole die the same cells
+would give 216 LIG.LISD.S.7, 54 V0.S.1 and 54 V1.S.4 markers, a count from
+the per-cell figures that no run has measured.

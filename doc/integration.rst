@@ -222,3 +222,37 @@ the metal masks alone uses them as follows.
   1.2 stay as they are; so do the timing models of every path the fix does
   not touch, while the views of the change are written again from its own
   extraction.
+
+5.1 Release 1.3
+---------------
+
+Release 1.3 is the first change on the spares: ECO 3 refuses a descriptor
+with a reserved bit set (interface description, section 2.4). It uses 28
+spares of four groups near the reserved-bit registers of the four check
+units and changes the masks M1 to M4 and V1 to V3 alone. Each unit's new
+invalid term takes six gates (four as two-input NANDs, two NOR2x1) and the
+group's BUFx4f, which drives the old route of row bit 120 to the unit's
+status loads. ``make eco3-handoff`` builds the package of 1.3 into
+``build/kahayan_ctu_eco3/handoff``; its ``.spares.csv`` adds a column
+``use`` that reads ``free``, ``tie`` or the net of ECO 3 that the spare
+drives.
+
+The spares left in the four groups that ECO 3 uses are listed below. Every
+other group keeps its twelve spares and its tie cell, and the tie net of a
+used group still ties every input that the change does not take. That
+includes the inputs that make a complex gate a NAND (A2 of OAI21x1, B of
+AOI21x1, B1 and B2 of AOI22x1).
+
+=====  ====  =========  ===================================================
+Group  Port  Spares     Left free
+             left
+=====  ====  =========  ===================================================
+g21    1     5          2 INVx2, OAI21x1, XOR2x1, DFFHQNx1
+g23    0     6          2 INVx2, AOI21x1, OAI21x1, XOR2x1, DFFHQNx1
+g24    0, 3  4          2 INVx2, XOR2x1, DFFHQNx1
+g27    2     5          2 INVx2, OAI21x1, XOR2x1, DFFHQNx1
+=====  ====  =========  ===================================================
+
+A further change in the descriptor mid channel finds no NAND2, NOR2 or
+buffer left in these four groups and takes the next ones (g26, g31, g36 and
+g22, 33 to 46 um from the reserved-bit registers).
