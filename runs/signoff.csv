@@ -110,3 +110,40 @@ kahayan_ctu_eco2,setup_slack_ns,0.024478
 kahayan_ctu_eco2,synth_cells,39550
 kahayan_ctu_eco2,timed_endpoints,75899
 kahayan_ctu_eco2,wire_length_um,719319
+kahayan_ctu_eco3,bench_init_cycles,262
+kahayan_ctu_eco3,bench_latency_cycles,8
+kahayan_ctu_eco3,bench_latency_spread_cycles,0
+kahayan_ctu_eco3,bench_model_latency_cycles,8
+kahayan_ctu_eco3,bench_model_min_depth,8
+kahayan_ctu_eco3,bench_model_peak_tpc,4
+kahayan_ctu_eco3,bench_model_throughput_tpc_d10,3.038
+kahayan_ctu_eco3,bench_model_throughput_tpc_d11,3.114
+kahayan_ctu_eco3,bench_model_throughput_tpc_d12,3.149
+kahayan_ctu_eco3,bench_model_throughput_tpc_d13,3.18
+kahayan_ctu_eco3,bench_model_throughput_tpc_d14,3.194
+kahayan_ctu_eco3,bench_model_throughput_tpc_d15,3.206
+kahayan_ctu_eco3,bench_model_throughput_tpc_d16,3.206
+kahayan_ctu_eco3,bench_model_throughput_tpc_d4,1.436
+kahayan_ctu_eco3,bench_model_throughput_tpc_d5,1.777
+kahayan_ctu_eco3,bench_model_throughput_tpc_d6,2.103
+kahayan_ctu_eco3,bench_model_throughput_tpc_d7,2.41
+kahayan_ctu_eco3,bench_model_throughput_tpc_d8,2.677
+kahayan_ctu_eco3,bench_model_throughput_tpc_d9,2.89
+kahayan_ctu_eco3,bench_peak_burst,16
+kahayan_ctu_eco3,bench_peak_tpc,4
+kahayan_ctu_eco3,bench_throughput_tpc,3.219
+kahayan_ctu_eco3,bench_workload_end_ns,142856
+kahayan_ctu_eco3,bench_workload_start_ns,139084
+kahayan_ctu_eco3,cell_area_um2,9966.83
+kahayan_ctu_eco3,core_area_um2,46688.1
+kahayan_ctu_eco3,die_area_um2,48600.7
+kahayan_ctu_eco3,excepted_endpoints,18575
+kahayan_ctu_eco3,exceptions,15
+kahayan_ctu_eco3,hold_slack_ns,0.005042
+kahayan_ctu_eco3,max_delays_ns,0.943
+kahayan_ctu_eco3,period_ns,0.943
+kahayan_ctu_eco3,power_mw,134.015
+kahayan_ctu_eco3,setup_slack_ns,0.024385
+kahayan_ctu_eco3,synth_cells,39560
+kahayan_ctu_eco3,timed_endpoints,75899
+kahayan_ctu_eco3,wire_length_um,719923

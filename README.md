@@ -13,23 +13,25 @@ with eight 256x128 descriptor SRAMs, eight 64x256 page-cache SRAMs and about
 the descriptor's limit field holds the offset of the region's last byte.
 Release 1.2 is the 1.1 layout with 54 groups of spare cells in its base
 layers, for later changes on the metal masks alone; its function is that of
-1.1.
+1.1. Release 1.3 is the first such change: ECO 3 refuses a descriptor with a
+reserved bit (126:121) set as invalid, made on 28 spares of 1.2 and the masks
+M1 to M4 and V1 to V3 alone.
 
-![Routed layout of release 1.2](runs/images/run-18-routed.png)
+![Routed layout of release 1.3](runs/images/run-20-routed.png)
 
 ## Targets and results
 
-The figures below come from commit `16a3f2a`, the whole sign-off run 18 of
-release 1.2, the spare cells on the 1.1 layout (configuration
-`kahayan_ctu_eco2`, recorded in `runs/signoff.csv`). Paths through the SRAMs
+The figures below come from commit `6a3a48e`, the whole sign-off run 20 of
+release 1.3, ECO 3 on the spare cells of the 1.2 layout (configuration
+`kahayan_ctu_eco3`, recorded in `runs/signoff.csv`). Paths through the SRAMs
 rest on their typical-only timing views, so every slack that touches an SRAM
-is an estimate. Release 1.0's figures are in run 14 and release 1.1's in run
-16.
+is an estimate. Release 1.0's figures are in run 14, release 1.1's in run 16
+and release 1.2's in run 18.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 943 ps, slack >= 0 | 24.5 ps (func, SS); 168.0 ps (shift, SS) |
-| Hold at SS and FF, both modes | slack >= 0 | 5.0 ps (FF), 6.8 ps (SS), both modes |
+| Core clock, setup at SS with 5% OCV, both modes | 943 ps, slack >= 0 | 24.4 ps (func, SS); 168.0 ps (shift, SS); 360.1 ps or more through the new invalid terms (func, SS) |
+| Hold at SS and FF, both modes | slack >= 0 | 5.0 ps (FF), 7.8 ps (SS), both modes |
 | Sustained throughput, workload run | >= 2.5 per cycle | 3.219 per cycle |
 | Peak throughput | 4 per cycle | 4.0 per cycle, burst of 16 per port |
 | Latency without contention | <= 12 cycles | 8 cycles |
@@ -37,74 +39,93 @@ is an estimate. Release 1.0's figures are in run 14 and release 1.1's in run
 | SLVT share | <= 35% of cells | 4.6% (flow report of the routed design) |
 | Utilization at placement start | 46% | 45.8% (the 1.0 placement, which both later releases keep) |
 | Static IR drop per rail | <= 3% | 2.01% VDD, 1.97% VSS |
-| Standard cells | about 50,000 | 48,971 after routing: 45,291 logic, 1,366 delay and hold cells, 1,612 clock tree, 702 spare and tie cells (39,550 after synthesis of the 1.1 RTL) |
-| Spare cells | about 1 to 2% of the logic cells, a group within reach of every cell | 648 spares in 54 groups (1.4%), each group with its tie cell; every standard cell within 32 um of a group, 16 um in the centre zone |
+| Standard cells | about 50,000 | 48,971 after routing: 45,291 logic, 1,366 delay and hold cells, 1,612 clock tree, 702 spare and tie cells of which 28 spares carry ECO 3 (39,560 after synthesis of the 1.3 RTL) |
+| Spare cells | about 1 to 2% of the logic cells, a group within reach of every cell | 648 spares in 54 groups (1.4%), each group with its tie cell; every standard cell within 32 um of a group, 16 um in the centre zone; 620 left free after ECO 3 |
 | Outline, aspect | about 1.4:1, die at most 48,601 um2 | 260.50 x 186.57 um die (48,600.7 um2), 256.18 x 182.25 um core, 1.41 |
 | DRC and LVS | no error beyond a stock block's | DRC and LVS pass |
 | ECO 1 against the 1.0 layout (run 16) | ports, pins, pin order, outline, clock tree and placement kept | 2,341 cells added, 1,284 removed, 0 resized, 0 moved, 5,715 nets rerouted |
-| Release 1.2 against the 1.1 layout | ports, pins, pin order, outline, clock tree, placement and logic kept; targets from the estimate | 702 cells added (target 702), 0 removed, 0 resized, 0 moved, 95 nets rerouted (target 110) |
+| Release 1.2 against the 1.1 layout (run 18) | ports, pins, pin order, outline, clock tree, placement and logic kept; targets from the estimate | 702 cells added (target 702), 0 removed, 0 resized, 0 moved, 95 nets rerouted (target 110) |
+| Release 1.3 against the 1.2 layout | ports, pins, pin order, outline, clock tree, placement and base layers kept, metal only; targets from the estimate | 0 cells added, removed, resized or moved (targets 0), 60 nets rerouted (target 60); masks M1 to M4 and V1 to V3 changed, V4 to Pad held |
 
 ## Status
 
-The whole sign-off run of release 1.2 in both modes at every corner (run 18)
+The whole sign-off run of release 1.3 in both modes at every corner (run 20)
 ends in **SIGNOFF PASS**, with the project's own checks passing in the same
-`make spare-signoff`: the floorplan and scan check with the spare plan, the
-scan shift through all twenty chains and the four-state reset check on its
-netlist, and the clock and delay-cell reports. `make signoff` builds the
-1.0, 1.1 and 1.2 layouts in turn and then runs the three sign-off runs two
-at a time, so that every release stays buildable and judged from the same
-checkout. The figures that rest on the SRAMs' typical-only timing views, and
-the power and IR drop, which take the SRAM power from the requirements, are
-estimates. Nothing stands in a pending list.
+`make eco3-signoff`: the floorplan and scan check with the spare plan and
+ECO 3's list of used pins, the scan shift through all twenty chains and the
+four-state reset check on its netlist, the reserved-bit boundary cases on
+the 1.1 and 1.3 RTL, and the clock and delay-cell reports. `make signoff`
+builds the 1.0, 1.1, 1.2 and 1.3 layouts in turn (`make layouts`) and then
+runs the four sign-off runs two at a time, so that every release stays
+buildable and judged from the same checkout. The figures that rest on the
+SRAMs' typical-only timing views, and the power and IR drop, which take the
+SRAM power from the requirements, are estimates. Nothing stands in a
+pending list.
 
 Closed:
 
 - Setup and hold in `func` and `shift` at SS, TT and FF with routed
-  parasitics, for release 1.0 (run 14), 1.1 (run 16) and 1.2 (run 18)
+  parasitics, for release 1.0 (run 14), 1.1 (run 16), 1.2 (run 18) and 1.3
+  (run 20)
 - Throughput, peak, latency and latency spread from the bench
 - Gate-level runs of the synthesized and routed netlists from three random
   starts and all ones
 - Equivalence of the routed netlist with the synthesized one and the RTL;
-  for 1.1 and 1.2, with the synthesis of the patched RTL and with the
+  for 1.1 to 1.3, with the synthesis of the patched RTL and with the
   patched RTL
 - Crossings, electrical rules, clock skew at the ports, DRC, LVS, power and
   static IR drop
 - Coverage (100% of lines and branches) and mutants, on the RTL of each
-  release
+  release; seven hand-made mutants of the 1.3 condition each fail the
+  reserved run (run 20)
 - ECO 1 keeps the 1.0 ports, pins, pin order, outline, clock tree and
   placement; every removed cell is listed in
   `signoff/kahayan_ctu_eco1.except.toml`
 - Release 1.2 keeps the 1.1 ports, pins, pin order, outline, clock tree,
   placement and logic, the spares aside, and meets the targets that were
   committed before any sign-off reading of its frozen figures (R5-2)
+- Release 1.3 keeps the 1.2 ports, pins, pin order, outline, clock tree,
+  placement and base layers and every mask from V4 up, with no exception,
+  and meets the targets committed before any sign-off reading (no cell
+  added, removed, resized or moved; 60 nets)
 - The spare plan (floorplan description, section 9): counts of each cell
   type, reach, ties and isolation, held by the floorplan and scan check,
-  which fails on a spare input moved onto a functional net
-- The limits run: 19 boundary cases, each on all four ports and two
-  descriptor banks; the 9 that the rule decides fail on the 1.0 RTL
+  which fails on a spare input moved onto a functional net that ECO 3's
+  list does not name, and on a listed pin that is not on its listed net
+- The limits run (19 cases) and the reserved run (21 cases), each case on
+  all four ports and two descriptor banks; the cases that each rule decides
+  fail on the RTL before it
 - Hold at FF is met by 5.0 ps (R4-1); one Liberty set per layout, from
   sign-off's parasitics (R4-2)
-- The ECO's stamps follow the stage before them, and its timing reading
-  before repair has its own log (R5-1)
+- The ECO's stamps follow the stage before them (R5-1); the DEF copies,
+  netlists, GDS and views follow content, not dates (R6-1)
 - Scan shift through every chain, the four-state reset check, the Murphi
   models of the port pipeline and the commit handshake
 - Every finding of the design review has its test or its reason
-  (`doc/design_review.rst`, R3-1 to R3-5, R4-1 to R4-3, R5-1 to R5-3)
+  (`doc/design_review.rst`, R3-1 to R3-5, R4-1 to R4-3, R5-1 to R5-3, R6-1
+  and R6-2)
 
 Open:
 
-- Setup at func SS is 24.5 ps (R5-3). ECO 1 took it from 110.3 ps: its
+- Setup at func SS is 24.4 ps (R5-3). ECO 1 took it from 110.3 ps: its
   bounds cone into the stage-2 queue's head register was synthesized in
   context, placed at the centres of its connections and repaired with the
   1.0 cells held, where the 1.0 cone had the whole flow's timing-driven
-  placement. It meets the target, and the spares take nothing from it
-  (24.478 against 24.479 ps).
-- Hold at SS reads 6.8 ps against 8.0 ps in 1.1. The path from
-  `req1_offset[8]` is unchanged; sign-off's reference register for the port
-  budgets, the one nearest the mean clock arrival, flipped between two
-  registers about equally near the mean (run 18).
+  placement. It meets the target. The spares of 1.2 took nothing from it;
+  ECO 3 took 0.09 ps (24.478 to 24.385 ps) by the coupling of one of its new
+  routes to the clock trunk net `clkbuf_1_0_0_clk`, not on its own paths
+  (run 20).
+- Hold at SS moves by about a picosecond between layouts (8.0, 6.8 and 7.8
+  ps in 1.1, 1.2 and 1.3) on the unchanged path from `req1_offset[8]`:
+  sign-off's reference register for the port budgets, the one nearest the
+  mean clock arrival, changes among registers about equally near the mean.
+- The DRC of 1.2 and 1.3 reports markers of LIG.LISD.S.7, V0.S.1 and V1.S.4
+  inside the spare tie cells and flip-flops, in rules that stock blocks
+  break too and sign-off does not judge; they come from the cells
+  themselves (R6-2, floorplan description section 9.6), and the 1.2 base
+  layers stay as released.
 - ECO 1 added its cells in the base layers, since the 1.0 layout had no
-  spare cells; release 1.2 adds the spares for the next change.
+  spare cells.
 - One mutant survives sign-off's count within the bars: bit 3 of the AHB
   settling count's decrement inverted. `make mutant-proof` proves that it
   changes no output of the AHB slave in any cycle after an AHB reset, but not
@@ -115,6 +136,38 @@ Open:
   unchanged.
 - The IR drop assumes the chip's bumps at 48 um in each direction with 16 um
   pads over the block's M9 straps; the chip's own drop adds to it.
+- Wall time of `make signoff` depends on the machine: run 19 took 71.4
+  minutes here for three releases, and the same command took about 2 h 28
+  min on another machine. A release run should plan for the slower figure.
+
+## Release 1.3
+
+Release 1.3 refuses a descriptor with any of row bits 126:121 set, as an
+invalid descriptor (0x9), below parity and above permission, bounds and page
+crossing; releases 1.0 to 1.2 ignore those bits. The specification
+(sections 3.2 and 3.4) and the interface description (section 2.4) give the
+rule of each release. The RTL and bench patches (`eco3/rtl.patch`,
+`eco3/bench.patch`) go on top of ECO 1's in a copy; the 1.0 to 1.2 sources
+and scripts are unchanged.
+
+The change is made on the spare cells of the routed 1.2 layout and its
+metal masks alone (`eco3/`): each check unit's new term takes six spare
+gates and the group's BUFx4f, 28 spares of groups g21, g23, g24 and g27,
+with their unused inputs left on the tie nets. The old wires of the changed
+nets on M4 and above are kept, the row-bit-120 routes given to the new
+terms, and the rest is routed on M2 to M4 in a session where every other
+wire is held. The masks that change are M1 to M4 and V1 to V3; the base
+layers and every mask from V4 up stay as released in 1.2. The spares left
+in each group are in the integration notes (section 5.1): 620 in all, the
+four groups used keeping 4 to 6 each. Its configuration is
+`signoff/kahayan_ctu_eco3.toml`; run 20 (commit `6a3a48e`) records the
+estimate against the frozen figures, the spares used, the layers, the
+timing before and after, the paths through the new terms and what failed on
+the way.
+
+`make eco3-handoff` builds the package of 1.3 into
+`build/kahayan_ctu_eco3/handoff`, with the spare table and its `use`
+column. Open in 1.3 are the items of the Status section above.
 
 ## Release 1.2
 
@@ -155,8 +208,8 @@ release run 20.4. Only this paragraph, run records and a paragraph of the floorp
 `make spare-handoff` builds the package of 1.2 into
 `build/kahayan_ctu_eco2/handoff`, with the files of the 1.0 package and the
 spare table (instance, cell, group and place of each spare and tie cell);
-its manifest names release 1.2 and the run. Open in 1.2 are the items of the
-Status section above.
+its manifest names release 1.2 and the run. The items open in 1.2 are those
+of the Status section above, ECO 3's own aside.
 
 ## Release 1.1
 
@@ -250,9 +303,13 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0 and for 1.1, the assertion runs and the mutant proof, the boundary cases of ECO 1, the lock and design checks of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice; its stage needs the routed 1.1 layout, which CI does not build), the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design |
+| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0, 1.1 and 1.3 (each with its own RTL), the assertion runs and the mutant proof, the boundary cases of ECO 1 and ECO 3, the lock and design checks of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice), the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design. The stages of 1.2 and 1.3 need routed layouts, which CI does not build; they run in `make signoff` |
 | `make gds views` | The flow to GDS and the hand-off views (LEF, Liberty at SS, TT and FF from sign-off's parasitics, netlist, SPEF, SDC) in `build/kahayan_ctu` |
-| `make signoff` | The whole rebuild of 1.0, 1.1 and 1.2: the three layouts and their views in turn, then each release's own checks and sign-off run, two side by side, at `SIGNOFF_JOBS` (6) threads each |
+| `make signoff` | The whole rebuild of 1.0 to 1.3: the four layouts and their views in turn (`make layouts`), then each release's own checks and sign-off run, two side by side, at `SIGNOFF_JOBS` (6) threads each |
+| `make eco3-signoff` | Release 1.3 alone on the built 1.2 layout: mapping, connections, routing, views, reports, boundary cases and its sign-off run |
+| `make eco3-map`, `make eco3-check`, `make eco3-nets`, `make eco3-cones` | The spares of ECO 3 and its estimate in `build/kahayan_ctu_eco3/patch`; the floorplan and scan check of the 1.3 layout; the nets and layers that changed; the worst paths through the new terms on sign-off's parasitics (after a sign-off run) |
+| `make eco3-cases` | The reserved run on the 1.1 and the 1.3 RTL, with the boundary cases that the change decides |
+| `make eco3-handoff` | The hand-off package of release 1.3 in `build/kahayan_ctu_eco3/handoff`, with the spare table and the use of each spare |
 | `make eco-signoff` | ECO 1 alone on the built 1.0 layout: patch, layout, views, reports and its sign-off run |
 | `make eco-cases` | The limits run on the 1.0 and the patched RTL, with the boundary cases that the rule decides |
 | `make eco-handoff` | The hand-off package of release 1.1 in `build/kahayan_ctu_eco1/handoff` |
