@@ -195,7 +195,7 @@ findings are listed below.
 =====  ===============================================  ========  ==================================================  ============================  ========
 ID     Failing case                                     Severity  Fix or reason for none                              Test or run                   State
 =====  ===============================================  ========  ==================================================  ============================  ========
-R6-1   The DEF copies, the netlists, the GDS and the    Minor     Each of these follows a stamp of its script and of  After a full build, every     see run 21
+R6-1   The DEF copies, the netlists, the GDS and the    Minor     Each of these follows a stamp of its script and of  After a full build, every     passes (run 21)
        views follow file dates, so a new checkout                 the stamp of its source stage, as the layout        committed file given a new
        writes the 1.0 netlist and the scan-swap DEF               stages do                                           date; the next make signoff's
        again with no change of content                                                                                layout part runs nothing

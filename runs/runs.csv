@@ -33,3 +33,4 @@ run-18-spares,signoff,24.5,0.0,5.0,0,0,9966.8,0.502,16a3f2a
 run-19-release,signoff,24.5,0.0,5.0,0,0,9966.8,0.502,67955d3
 run-20-eco3,eco3_finish,3.9,0.0,5.2,-,0,-,-,6a3a48e
 run-20-eco3,signoff,24.4,0.0,5.0,0,0,9966.8,0.502,6a3a48e
+run-21-release,signoff,24.4,0.0,5.0,0,0,9966.8,0.502,dabc87f

@@ -165,9 +165,24 @@ estimate against the frozen figures, the spares used, the layers, the
 timing before and after, the paths through the new terms and what failed on
 the way.
 
+Release 1.3 is made by the release run of run 21, on commit `dabc87f`: in a
+fresh clone beside the project's folder, where the lock check applies, with
+an empty `build/` and `HOME`, `make signoff SIGNOFF_FLAGS=` gave SIGNOFF PASS
+for `kahayan_ctu` (30 passed), `kahayan_ctu_eco1`, `kahayan_ctu_eco2` and
+`kahayan_ctu_eco3` (31 each), each with the record check at 39 of 39, in
+85.4 minutes of wall time on this machine (the four layouts and views in
+turn about 22, the sign-off runs two at a time about 63). With every
+committed file then given a new date, `make layouts` ran nothing (R6-1).
+`make eco3-handoff` passed both view checks, and `signoff run
+signoff/kahayan_ctu_eco3.toml --release` passed with 4 of 4 faults and
+nothing open (28.4 minutes). The four final DEFs equal the project
+folder's. Only this paragraph, the record of run 21 and the state of R6-1
+in the design review follow that commit.
+
 `make eco3-handoff` builds the package of 1.3 into
 `build/kahayan_ctu_eco3/handoff`, with the spare table and its `use`
-column. Open in 1.3 are the items of the Status section above.
+column; its manifest names release 1.3 and run 21. Open in 1.3 are the
+items of the Status section above.
 
 ## Release 1.2
 
