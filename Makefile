@@ -86,7 +86,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-SDC_FILES   = $(sort $(wildcard $(dir $(FLOW_SDC))*.sdc))
+# The constraints of the speed grade of release 2.0 (kahayan_ctu_1200.*)
+# are no input of the 1.06 GHz layouts.
+SDC_GRADES  = kahayan_ctu_1200
+SDC_FILES  ?= $(sort $(filter-out $(foreach grade,$(filter-out $(basename $(basename $(notdir $(FLOW_SDC)))),$(SDC_GRADES)),\
+                  $(dir $(FLOW_SDC))$(grade).%),$(wildcard $(dir $(FLOW_SDC))*.sdc)))
 LIB_SCRIPTS = $(FLOW_DIR)/lib/common.tcl $(BLOCK_DIR)/setup.tcl tools/pnr_hooks.tcl $(SDC_FILES)
 
 # -----------------------------------------------------------------------------

@@ -2,8 +2,8 @@
 # crossings.sdc -- commit handshake crossings and initialization write data
 # =============================================================================
 
-# The bound on every crossing is one functional core period in all modes.
-set crossing_bound 943.0
+# The bound on every crossing is one functional core period in all modes,
+# crossing_bound, which the speed grade's top file sets.
 
 set sram_write_data [get_pins -hierarchical *.u_sram/wd_in*]
 

@@ -2,7 +2,9 @@
 # interfaces.sdc -- functional port budgets by interface
 # =============================================================================
 
-# Budgets count from the mean clock arrival at the registers.
+# Budgets count from the mean clock arrival at the registers. The request and
+# result budgets are the speed grade's (request_budget, result_budget), set by
+# its top file.
 source /opt/signoff/sdc.tcl
 
 set core_frame   [at_mean_arrival clk]
@@ -15,9 +17,9 @@ set fabric_frame [at_mean_arrival hclk]
 set request_inputs  [get_ports -filter "direction == input"  req*]
 set request_outputs [get_ports -filter "direction == output" req*]
 
-set_input_delay  {*}$core_frame -max 420.0 $request_inputs
+set_input_delay  {*}$core_frame -max $request_budget $request_inputs
 set_input_delay  {*}$core_frame -min   0.0 $request_inputs
-set_output_delay {*}$core_frame -max 420.0 $request_outputs
+set_output_delay {*}$core_frame -max $request_budget $request_outputs
 set_output_delay {*}$core_frame -min   0.0 $request_outputs
 
 # -----------------------------------------------------------------------------
@@ -27,9 +29,9 @@ set_output_delay {*}$core_frame -min   0.0 $request_outputs
 set result_inputs  [get_ports -filter "direction == input"  rsp*]
 set result_outputs [get_ports -filter "direction == output" rsp*]
 
-set_input_delay  {*}$core_frame -max 470.0 $result_inputs
+set_input_delay  {*}$core_frame -max $result_budget $result_inputs
 set_input_delay  {*}$core_frame -min   0.0 $result_inputs
-set_output_delay {*}$core_frame -max 470.0 $result_outputs
+set_output_delay {*}$core_frame -max $result_budget $result_outputs
 set_output_delay {*}$core_frame -min   0.0 $result_outputs
 
 # -----------------------------------------------------------------------------

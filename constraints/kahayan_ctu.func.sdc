@@ -1,58 +1,6 @@
 # =============================================================================
-# kahayan_ctu.func.sdc -- functional mode constraints for sign-off
+# kahayan_ctu.func.sdc -- functional mode constraints for sign-off, speed grade of releases 1.0 to 1.3, 1.06 GHz
 # =============================================================================
 
-set here [file dirname [info script]]
-
-# -----------------------------------------------------------------------------
-# Clocks
-# -----------------------------------------------------------------------------
-
-set clk_period  943.0
-set hclk_period 2500.0
-
-create_clock -name clk  -period $clk_period  [get_ports clk]
-create_clock -name hclk -period $hclk_period [get_ports hclk]
-
-set_clock_uncertainty -setup 28.0 [get_clocks clk]
-set_clock_uncertainty -hold   8.0 [get_clocks clk]
-set_clock_uncertainty -setup 75.0 [get_clocks hclk]
-set_clock_uncertainty -hold   8.0 [get_clocks hclk]
-
-# -----------------------------------------------------------------------------
-# Mode
-# -----------------------------------------------------------------------------
-
-# Functional mode holds scan shift off and takes the core reset from its
-# synchronizer.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-
-# -----------------------------------------------------------------------------
-# Environment and ports
-# -----------------------------------------------------------------------------
-
-source [file join $here environment.sdc]
-source [file join $here interfaces.sdc]
-
-# -----------------------------------------------------------------------------
-# Core reset
-# -----------------------------------------------------------------------------
-
-# rst_n is asynchronous. It reaches the clear pins of the reset synchronizer
-# and the core-ready gate ahead of an hclk synchronizer, so it is bounded by
-# one core period with its hold and removal checks cut.
-set_max_delay 943.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
-# rst_n also closes the request and result ports through two gates, ahead of
-# the synchronized core reset. The bound less the output budget leaves the ports
-# quiet at the attached logic within one core period of rst_n falling.
-set quiet_ports [get_ports {req*_ready rsp*_valid}]
-set_max_delay 943.0 -ignore_clock_latency -from [get_ports rst_n] -to $quiet_ports
-
-# -----------------------------------------------------------------------------
-# Clock-domain crossings
-# -----------------------------------------------------------------------------
-
-source [file join $here crossings.sdc]
+source [file join [file dirname [info script]] kahayan_ctu.grade.sdc]
+source [file join [file dirname [info script]] func_mode.sdc]

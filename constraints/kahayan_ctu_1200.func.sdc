@@ -1,0 +1,6 @@
+# =============================================================================
+# kahayan_ctu_1200.func.sdc -- functional mode constraints for sign-off, speed grade of release 2.0, 1,200 MHz
+# =============================================================================
+
+source [file join [file dirname [info script]] kahayan_ctu_1200.grade.sdc]
+source [file join [file dirname [info script]] func_mode.sdc]
