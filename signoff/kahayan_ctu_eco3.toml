@@ -32,6 +32,10 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad
 # the 28 reserved-bit and valid-bit register outputs and the 4 tie nets of
 # the groups used. The routing holds every other wire, so the count is that
 # list; the target leaves 4 nets for a repair on spares, should one be needed.
+# The repair took that margin: run 20 used 28 spares and rerouted 60 nets,
+# since a buffer spare per unit (four in all, each with its own net) was
+# added where a NAND2x1 drove the status-load route past the slew limit.
+# The targets stay as committed.
 [[goal]]
 figure = "cells_added"
 max    = 0
