@@ -91,7 +91,9 @@ endef
 SDC_GRADES  = kahayan_ctu_1200
 SDC_FILES  ?= $(sort $(filter-out $(foreach grade,$(filter-out $(basename $(basename $(notdir $(FLOW_SDC)))),$(SDC_GRADES)),\
                   $(dir $(FLOW_SDC))$(grade).%),$(wildcard $(dir $(FLOW_SDC))*.sdc)))
-LIB_SCRIPTS = $(FLOW_DIR)/lib/common.tcl $(BLOCK_DIR)/setup.tcl tools/pnr_hooks.tcl $(SDC_FILES)
+# A block folder may read the settings of another (BLOCK_BASE_FILES)
+BLOCK_BASE_FILES ?=
+LIB_SCRIPTS = $(FLOW_DIR)/lib/common.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_BASE_FILES) tools/pnr_hooks.tcl $(SDC_FILES)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -184,6 +186,8 @@ $(OUT)/final.gds: $(OUT)/final.gds.hash
 # in a session of its own, from constraints without the port driving cell,
 # which would count into every arc of the model.
 VIEW_SDC       ?= constraints/$(DESIGN).func.sdc
+# The mode constraints of the layout's speed grade: PREFIX.func.sdc, PREFIX.shift.sdc
+MODE_SDC_PREFIX ?= constraints/$(DESIGN)
 VIEW_DIR        = $(OUT)/views
 VIEW_CORNERS    = ss tt ff
 EXTRACTION_DIR  = $(OUT)/extraction
@@ -297,7 +301,7 @@ delay-cells: $(DELAY_TABLES) scripts/delay_cells.py
 $(OUT)/delay/$(DELAY_STAGE).%.txt: $(OUT)/$(DELAY_STAGE).odb $(FLOW_DIR)/lib/delay_cells.tcl
 	@mkdir -p $(dir $@) $(OUT)/logs
 	DELAY_DB=$< DELAY_OUT=$@ DELAY_MODE=$(word 1,$(subst ., ,$*)) DELAY_CORNER=$(word 2,$(subst ., ,$*)) \
-	DELAY_SDC=constraints/$(DESIGN).$(word 1,$(subst ., ,$*)).sdc DELAY_SPEF=$(DELAY_SPEF) \
+	DELAY_SDC=$(MODE_SDC_PREFIX).$(word 1,$(subst ., ,$*)).sdc DELAY_SPEF=$(DELAY_SPEF) \
 	    $(call PNR_RUN,$(FLOW_DIR)/lib/delay_cells.tcl,$(OUT)/logs/delay_$(DELAY_STAGE).$*.log) > /dev/null \
 	    || { tail -20 $(OUT)/logs/delay_$(DELAY_STAGE).$*.log; exit 1; }
 
@@ -515,3 +519,23 @@ include spare/spare.mk
 
 # Release 1.3, ECO 3 on the spare cells of 1.2, metal masks alone
 include eco3/eco3.mk
+
+# Release 2.0, the 1,200 MHz speed grade of the 1.3 function, a new layout
+include g1200/g1200.mk
+
+# -----------------------------------------------------------------------------
+# Path classes
+# -----------------------------------------------------------------------------
+# The worst setup path of each class of the plan with its SRAM, cell and
+# wire delay, at SS in the functional mode, on a stage's database
+CLASS_STAGE ?= 5_detail_place
+CLASS_SPEF  ?= $(if $(filter 9_finish,$(CLASS_STAGE)),$(OUT)/final.spef)
+
+path-classes: $(OUT)/$(CLASS_STAGE).odb $(FLOW_DIR)/lib/path_classes.tcl
+	@mkdir -p $(OUT)/reports $(OUT)/logs
+	CLASS_DB=$< CLASS_OUT=$(OUT)/reports/$(CLASS_STAGE).classes.rpt CLASS_CORNER=ss \
+	CLASS_SDC=$(MODE_SDC_PREFIX).func.sdc CLASS_SPEF=$(CLASS_SPEF) \
+	CLASS_PROPAGATED=$(if $(filter 1_% 2_% 3_% 4_% 5_%,$(CLASS_STAGE)),0,1) \
+	    $(call PNR_RUN,$(FLOW_DIR)/lib/path_classes.tcl,$(OUT)/logs/classes_$(CLASS_STAGE).log) > /dev/null \
+	    || { tail -20 $(OUT)/logs/classes_$(CLASS_STAGE).log; exit 1; }
+	@cat $(OUT)/reports/$(CLASS_STAGE).classes.rpt

@@ -1,0 +1,1 @@
+../kahayan_ctu/eco.tcl
