@@ -91,8 +91,10 @@ endef
 SDC_GRADES  = kahayan_ctu_1200
 SDC_FILES  ?= $(sort $(filter-out $(foreach grade,$(filter-out $(basename $(basename $(notdir $(FLOW_SDC)))),$(SDC_GRADES)),\
                   $(dir $(FLOW_SDC))$(grade).%),$(wildcard $(dir $(FLOW_SDC))*.sdc)))
-# A block folder may read the settings of another (BLOCK_BASE_FILES)
+# A block folder may read the settings of another (BLOCK_BASE_FILES), and
+# its clock stage further inputs (CTS_EXTRA)
 BLOCK_BASE_FILES ?=
+CTS_EXTRA        ?=
 LIB_SCRIPTS = $(FLOW_DIR)/lib/common.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_BASE_FILES) tools/pnr_hooks.tcl $(SDC_FILES)
 
 # -----------------------------------------------------------------------------
@@ -135,7 +137,7 @@ STAGE_global_place  = $(FLOW_DIR)/lib/global_place.tcl
 STAGE_scan_stitch   = $(FLOW_DIR)/lib/scan_stitch.tcl $(FLOW_DIR)/lib/scan.tcl
 STAGE_detail_place  = $(FLOW_DIR)/lib/detail_place.tcl
 STAGE_cts           = $(FLOW_DIR)/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(FLOW_DIR)/lib/scan_reorder.tcl \
-                      $(FLOW_DIR)/lib/scan.tcl
+                      $(FLOW_DIR)/lib/scan.tcl $(CTS_EXTRA)
 STAGE_global_route  = $(FLOW_DIR)/lib/global_route.tcl
 STAGE_detail_route  = $(FLOW_DIR)/lib/detail_route.tcl
 STAGE_finish        = $(FLOW_DIR)/lib/finish.tcl $(BLOCK_DIR)/eco.tcl

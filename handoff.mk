@@ -10,7 +10,6 @@ HANDOFF_RELEASE   ?= 1.0
 HANDOFF_CHANGE    ?= none, the first release
 HANDOFF_RUN       ?= run 15, the release run of 1.0
 HANDOFF_MODES      = func shift
-MODE_SDC_DIR      ?= $(dir $(FLOW_SDC))
 VIEW_CHECK_DIR     = $(OUT)/view_checks
 
 .PHONY: handoff check-lef check-lef-bad check-liberty check-liberty-bad
@@ -95,7 +94,7 @@ $(HANDOFF).%.lib: $(HANDOFF_DIR)/signoff_report.json $(VIEW_DIR)/$(DESIGN).%.lib
 $(HANDOFF).%.sdc: $(OUT)/9_finish.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF).$(corner).spef) \
                   $(SDC_FILES) scripts/mode_sdc.tcl
 	@mkdir -p $(OUT)/logs
-	MODE_DB=$(OUT)/9_finish.odb MODE_SPEF=$(HANDOFF).%s.spef MODE_SDC=$(MODE_SDC_DIR)$(DESIGN).$*.sdc MODE_FILE=$@ \
+	MODE_DB=$(OUT)/9_finish.odb MODE_SPEF=$(HANDOFF).%s.spef MODE_SDC=$(MODE_SDC_PREFIX).$*.sdc MODE_FILE=$@ \
 	    $(call PNR_RUN,scripts/mode_sdc.tcl,$(OUT)/logs/handoff_sdc_$*.log) > /dev/null \
 	    || { tail -20 $(OUT)/logs/handoff_sdc_$*.log; exit 1; }
 
@@ -145,7 +144,7 @@ check-liberty:
 	@mkdir -p $(VIEW_CHECK_DIR) $(OUT)/logs
 	@for corner in ss ff; do \
 	    PORT_CORNER=$$corner PORT_DB=$(HANDOFF).odb PORT_SPEF=$(HANDOFF).$$corner.spef \
-	    PORT_SDC=$(MODE_SDC_DIR)$(DESIGN).func.sdc PORT_REPORT=$(VIEW_CHECK_DIR)/port_timing.$$corner.tsv \
+	    PORT_SDC=$(MODE_SDC_PREFIX).func.sdc PORT_REPORT=$(VIEW_CHECK_DIR)/port_timing.$$corner.tsv \
 	        $(call PNR_RUN,scripts/port_timing.tcl,$(OUT)/logs/port_timing_$$corner.log) > /dev/null \
 	        || { tail -5 $(OUT)/logs/port_timing_$$corner.log; echo "the port timing run at $$corner did not finish"; exit 1; }; \
 	done

@@ -2,7 +2,7 @@
 # image.tcl -- layout, placement and congestion pictures from a DEF
 # =============================================================================
 # IMAGE_DEF names the layout, IMAGE_PNG the picture and IMAGE_MODE one of
-# layout, placement, power or congestion.
+# layout, placement, power, congestion or clock.
 
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
@@ -19,6 +19,11 @@ switch $::env(IMAGE_MODE) {
     }
     power {
         lappend options {Nets/Signal false} {Nets/Clock false} {Instances/StdCells/* false}
+    }
+    clock {
+        # The clock nets' wires over the cells, signal and supply wires off
+        lappend options {Nets/Signal false} {Nets/Power false} {Nets/Ground false} {Nets/Reset false} \
+            {Nets/Tie false} {Nets/Clock true}
     }
     congestion {
         # Wire demand estimated from the placement (RUDY). The macros show
