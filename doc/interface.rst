@@ -249,3 +249,29 @@ After ``ahb_hresetn`` is released the slave accepts a transfer in the first
 cycle. ``CONTROL`` reads 0, and commit busy reads set at the first eight
 ``hclk`` edges that sample ``ahb_hresetn`` high and clear from the ninth on,
 when no commit is in flight. The core is unaffected and keeps translating.
+
+6 Speed grades
+==============
+
+Release 2.0 runs ``clk`` at 830 ps (1,200 MHz) with the function, ports,
+registers and cycle behaviour of release 1.3 (specification, section 10).
+The cluster sees only the clock change:
+
+=============================  ======================  ======================
+Item                           Releases 1.0 to 1.3     Release 2.0
+=============================  ======================  ======================
+``clk`` period                 943 ps                  830 ps
+``req*`` budget, in and out    420 ps                  371 ps
+``rsp*`` budget, in and out    470 ps                  415 ps
+``ahb_*`` budget, ``hclk``     1.0 ns, 2.5 ns          1.0 ns, 2.5 ns
+Latency without contention     8 cycles (7.54 ns)      8 cycles (6.64 ns)
+Ready after ``rst_n`` release  by edge 262              by edge 262
+Commit busy, STATUS reads      7 to 8                  6 to 7
+=============================  ======================  ======================
+
+The port budgets are counted, as before, from the mean clock arrival at
+the block's registers, and the bound from ``rst_n`` to the ports of
+section 5 is one 830 ps period less the 2.0 output budget. A commit's busy
+time counts core periods, so its count of STATUS reads, from the bounds of
+section 2.2, shortens with the core clock. The block needs no phase
+relation between ``clk`` and ``hclk``.

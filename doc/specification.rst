@@ -480,3 +480,49 @@ All others       shift   20%          20%
 The crossing paths (request level, acknowledge, core ready, staging words,
 commit fields) and ``rst_n`` are bounded by one core period with
 ``set_max_delay -ignore_clock_latency``, and their hold checks are cut.
+
+10 Speed grade of release 2.0
+=============================
+
+Release 2.0 is the 1,200 MHz speed grade of the 1.3 function, for the
+DPU's faster bin, and a drop-in for the cluster in place of release 1.3.
+Its RTL is that of 1.3 (the frozen RTL with ECO 1 and ECO 3), and its
+layout is new: every mask from the base layers to M7 is drawn again, while
+the top's power straps (M8, V8, M9, V9) stay. Releases 1.0 to 1.3 stay as
+released and are still built from the same checkout.
+
+==============================  =====================  =======================
+Item                            1.06 GHz (1.0 to 1.3)  1,200 MHz (2.0)
+==============================  =====================  =======================
+Core clock ``clk``, period      943 ps                 830 ps (limit 833 ps)
+Uncertainty, setup and hold     28 ps, 8 ps            28 ps, 8 ps
+Request ports ``req*``, budget  420 ps                 371 ps
+Result ports ``rsp*``, budget   470 ps                 415 ps
+AHB-Lite ``ahb_*``              1.0 ns at 400 MHz      1.0 ns at 400 MHz
+Scan shift                      100 MHz                100 MHz
+Crossings, ``rst_n`` bound      943 ps                 830 ps
+Latency, request to result      8 cycles, 7.54 ns      8 cycles, 6.64 ns
+==============================  =====================  =======================
+
+The port budgets keep each edge's share of the period (420 and 470 ps of
+943 ps), so that the cluster's side of each port scales with the clock. The
+core period is 830 ps, 3 ps inside the limit, so that the phase between
+``clk`` and the 400 MHz ``hclk`` moves by 10 ps in each fabric cycle
+(three core periods are 2,490 ps against 2,500 ps) and sweeps the whole core
+period in about 83 fabric cycles. At exactly 833 ps it would move by 1 ps a
+cycle, and the AHB runs of the bench, whose commits lie some 20 to 25 fabric
+cycles apart, would see only about 300 ps of the phase. The block needs no
+phase relation between its clocks: every crossing is synchronized
+(section 5.2).
+
+What stays the same for the cluster: the outline, the pins and their order,
+the M8 and M9 power straps that the top joins, the ports and their
+protocols, the register map, the reset and initialization behaviour counted
+in ``clk`` edges, and the cycle behaviour: 8 cycles from request to result
+from every bank and port, one request per cycle per port, and the same
+throughput per cycle. What changes: the clock and the port budgets above,
+the latency in ns, the power, which grows with the clock, and the timing
+views of the hand-off package, which are those of the 2.0 layout. The
+constraints of each grade are the mode files with the grade's figures
+(``kahayan_ctu.grade.sdc`` for 1.06 GHz, ``kahayan_ctu_1200.grade.sdc`` for
+1,200 MHz).
