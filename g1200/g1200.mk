@@ -44,16 +44,32 @@ $(G12_SRC)/src.hash: $(G12_OUT)/src.hash
 # Synthesis and layout
 # -----------------------------------------------------------------------------
 # The block's rules with the grade's constraints and block folder
-# The clock stage places the spare groups of the 1.2 plan (SPARE_PLAN),
-# which spare.mk makes from the 1.1 layout, so the stages from the clock
-# tree on need that plan.
-G12_SPARE_PLAN = $(SPARE_OUT)/plan/plan.tcl
+# The clock stage places the spare groups (SPARE_PLAN). The plan is that of
+# release 1.2, made by its own procedure (spare/spare_plan.py: the group's
+# contents, a grid of 32 um and 16 um in the centre zone, reach 32 and 16 um,
+# groups added where a cell is out of reach) on the 2.0 placement, so the
+# stages from the clock tree on need the placed design's plan.
+G12_SPARE_PLAN = $(G12_OUT)/plan/plan.tcl
 G12_SUB_MAKE   = $(MAKE) --no-print-directory $(HELD) OUT=$(G12_OUT) RTL_FILES="$(G12_RTL)" \
                  FLOW_SDC=constraints/$(G12_NAME).flow.sdc VIEW_SDC=constraints/$(G12_NAME).func.sdc \
                  MODE_SDC_PREFIX=constraints/$(G12_NAME) BLOCK_DIR=$(G12_BLOCK) \
                  BLOCK_BASE_FILES="$(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl" \
                  CTS_EXTRA="$(G12_BLOCK)/spares.tcl $(G12_SPARE_PLAN)" SPARE_PLAN=$(G12_SPARE_PLAN) \
                  SIGNOFF_CONFIG=$(G12_CONFIG)
+
+.PHONY: g1200-placed-files
+g1200-placed-files: $(G12_SRC)/src.hash
+	@$(G12_SUB_MAKE) $(G12_OUT)/5_detail_place.v $(G12_OUT)/5_detail_place.def
+
+$(G12_OUT)/plan.hash: FORCE | g1200-placed-files
+	$(call stamp,spare/spare_plan.py eco/netlist_patch.py $(G12_OUT)/5_detail_place.v $(G12_OUT)/5_detail_place.def)
+
+$(G12_SPARE_PLAN): $(G12_OUT)/plan.hash
+	@mkdir -p $(G12_OUT)/logs
+	python3 spare/spare_plan.py --netlist $(G12_OUT)/5_detail_place.v --def $(G12_OUT)/5_detail_place.def \
+	    --lef $(LEF_FILES) --out $(G12_OUT)/plan > $(G12_OUT)/logs/spare_plan.log 2>&1 \
+	    || { cat $(G12_OUT)/logs/spare_plan.log; exit 1; }
+	@tail -4 $(G12_OUT)/plan/plan.rpt
 
 g1200-synth: $(G12_SRC)/src.hash
 	@$(G12_SUB_MAKE) $(G12_OUT)/synth.v
@@ -85,7 +101,7 @@ g1200-run: $(G12_SRC)/src.hash
         g1200-check-dropin g1200-check-dropin-bad
 
 # The floorplan and scan check on the placed design, whose DEF the floorplan
-# fault plants in, and on the routed design with the spare plan of 1.2
+# fault plants in, and on the routed design with its spare plan
 g1200-check-placed: $(G12_SRC)/src.hash
 	@$(G12_SUB_MAKE) check-floorplan
 

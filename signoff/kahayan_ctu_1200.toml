@@ -212,7 +212,7 @@ build   = "python3 tests/cases/spare_bad/untie.py build/kahayan_ctu_1200/final.d
 command = "make g1200-check HELD='-o build/kahayan_ctu_1200/final.def -o build/kahayan_ctu_1200/2_scan_swap.def'"
 says    = "FAIL spare_ties"
 needs   = ["build/kahayan_ctu_1200/final.def", "build/kahayan_ctu_1200/2_scan_swap.def",
-           "build/kahayan_ctu_eco2/plan/plan.tcl"]
+           "build/kahayan_ctu_1200/plan/plan.tcl"]
 
 [[fault]]
 name    = "scan_chain_cut"
