@@ -376,14 +376,16 @@ xcheck-bad:
 # of sign-off plants in, and the routed design to the scan and layer
 # targets. ECO 1 is applied to the 1.0 layout (release 1.1), the spare
 # groups to the 1.1 layout (release 1.2) and ECO 3 to the spares of the 1.2
-# layout (release 1.3), each signed off in its own configuration. A repeat
+# layout (release 1.3), each signed off in its own configuration, and
+# release 2.0, the 1,200 MHz grade, is a new layout of the 1.3 RTL with its
+# own configuration too. A repeat
 # from a clean checkout runs with SIGNOFF_FLAGS empty, so that sign-off's
 # record check holds it to the recorded figures; a release runs with
 # --release.
 #
 # The stages need the layouts before them, not their sign-off verdicts. So
-# make signoff first builds the four layouts and their views in turn, and
-# then runs the four configurations' checks and sign-off runs two at a time
+# make signoff first builds the five layouts and their views in turn, and
+# then runs the five configurations' checks and sign-off runs two at a time
 # (the next starts when one ends), at SIGNOFF_JOBS threads each. A sign-off
 # run of this block takes up to about 16 GB in its first minutes, and three
 # side by side took all 47 GB of the machine (run 19). In that second part
@@ -398,17 +400,21 @@ SIGNOFF_HELD   = -o $(OUT)/9_finish.odb -o $(OUT)/2_scan_swap.def -o $(OUT)/5_de
                  -o $(ECO_OUT)/9_finish.odb -o $(ECO_SRC)/src.hash -o $(ECO_OUT)/2_scan_swap.def \
                  -o $(SPARE_OUT)/9_finish.odb -o $(SPARE_OUT)/2_scan_swap.def -o $(SPARE_OUT)/plan/plan.tcl \
                  -o $(ECO3_OUT)/9_finish.odb -o $(ECO3_SRC)/src.hash -o $(ECO3_OUT)/2_scan_swap.def \
-                 -o $(ECO3_OUT)/patch/patch.tcl
+                 -o $(ECO3_OUT)/patch/patch.tcl \
+                 -o $(G12_OUT)/9_finish.odb -o $(G12_SRC)/src.hash -o $(G12_OUT)/2_scan_swap.def \
+                 -o $(G12_OUT)/5_detail_place.def -o $(G12_OUT)/final.def -o $(G12_OUT)/plan/plan.tcl
 
-# The layouts and views of the four releases, in turn
+# The layouts and views of the five releases, in turn
 layouts: gds views $(OUT)/2_scan_swap.def $(OUT)/5_detail_place.def
 	$(MAKE) --no-print-directory eco $(ECO_SRC)/src.hash $(ECO_OUT)/2_scan_swap.def
 	$(MAKE) --no-print-directory spare $(SPARE_OUT)/2_scan_swap.def
 	$(MAKE) --no-print-directory eco3 eco3-synth $(ECO3_SRC)/src.hash $(ECO3_OUT)/2_scan_swap.def
+	$(MAKE) --no-print-directory g1200 g1200-synth $(G12_SRC)/src.hash
+	$(MAKE) --no-print-directory g1200-run RULE="$(G12_OUT)/2_scan_swap.def $(G12_OUT)/5_detail_place.def"
 
 signoff: layouts
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_SIDE) --output-sync=target $(SIGNOFF_HELD) HELD="$(SIGNOFF_HELD)" \
-	    NUM_THREADS=$(SIGNOFF_JOBS) signoff-1.0 eco-signoff spare-signoff eco3-signoff
+	    NUM_THREADS=$(SIGNOFF_JOBS) signoff-1.0 eco-signoff spare-signoff eco3-signoff g1200-signoff
 
 # The checks and sign-off run of release 1.0
 signoff-1.0:
@@ -529,11 +535,13 @@ include g1200/g1200.mk
 # Path classes
 # -----------------------------------------------------------------------------
 # The worst setup path of each class of the plan with its SRAM, cell and
-# wire delay, at SS in the functional mode, on a stage's database
+# wire delay, at SS in the functional mode, on a stage's database: the
+# routed one with sign-off's parasitics, the others with the flow's
+# estimates
 CLASS_STAGE ?= 5_detail_place
-CLASS_SPEF  ?= $(if $(filter 9_finish,$(CLASS_STAGE)),$(OUT)/final.spef)
+CLASS_SPEF  ?= $(if $(filter 9_finish,$(CLASS_STAGE)),$(EXTRACTION_DIR)/parasitics/SS.spef)
 
-path-classes: $(OUT)/$(CLASS_STAGE).odb $(FLOW_DIR)/lib/path_classes.tcl
+path-classes: $(OUT)/$(CLASS_STAGE).odb $(FLOW_DIR)/lib/path_classes.tcl $(if $(CLASS_SPEF),$(EXTRACTION_DIR)/layout.sha256)
 	@mkdir -p $(OUT)/reports $(OUT)/logs
 	CLASS_DB=$< CLASS_OUT=$(OUT)/reports/$(CLASS_STAGE).classes.rpt CLASS_CORNER=ss \
 	CLASS_SDC=$(MODE_SDC_PREFIX).func.sdc CLASS_SPEF=$(CLASS_SPEF) \
