@@ -158,9 +158,10 @@ g1200-check-lef:
 g1200-check-liberty:
 	@$(G12_SUB_MAKE) check-liberty
 
-# The drop-in: the 2.0 abstract's outline and pins against those of 1.3
+# The drop-in: the 2.0 abstract's outline and pins against those of 1.3,
+# the abstract of the 1.3 views, which its hand-off package copies
 G12_DROPIN_LEF ?= $(G12_OUT)/handoff/$(DESIGN).lef
-G12_DROPIN_REF  = $(ECO3_OUT)/handoff/$(DESIGN).lef
+G12_DROPIN_REF  = $(ECO3_OUT)/views/$(DESIGN).lef
 
 g1200-check-dropin:
 	@python3 scripts/check_dropin.py --design $(DESIGN) --lef $(G12_DROPIN_LEF) --reference $(G12_DROPIN_REF)

@@ -256,5 +256,5 @@ name    = "dropin_pin_moved"
 build   = "python3 tests/cases/lef_bad/move_pin.py build/kahayan_ctu_1200/handoff/kahayan_ctu.lef req0_valid 0.144"
 command = "make g1200-check-dropin"
 says    = "FAIL pin req0_valid"
-needs   = ["build/kahayan_ctu_1200/handoff/kahayan_ctu.lef", "build/kahayan_ctu_eco3/handoff/kahayan_ctu.lef"]
+needs   = ["build/kahayan_ctu_1200/handoff/kahayan_ctu.lef", "build/kahayan_ctu_eco3/views/kahayan_ctu.lef"]
 release = true
