@@ -414,7 +414,7 @@ layouts: gds views $(OUT)/2_scan_swap.def $(OUT)/5_detail_place.def
 
 signoff: layouts
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_SIDE) --output-sync=target $(SIGNOFF_HELD) HELD="$(SIGNOFF_HELD)" \
-	    NUM_THREADS=$(SIGNOFF_JOBS) signoff-1.0 eco-signoff spare-signoff eco3-signoff g1200-signoff
+	    NUM_THREADS=$(SIGNOFF_JOBS) g1200-signoff signoff-1.0 eco-signoff spare-signoff eco3-signoff
 
 # The checks and sign-off run of release 1.0
 signoff-1.0:
