@@ -36,6 +36,43 @@ kahayan_ctu,setup_slack_ns,0.110265
 kahayan_ctu,synth_cells,38998
 kahayan_ctu,timed_endpoints,75899
 kahayan_ctu,wire_length_um,702482
+kahayan_ctu_1200,bench_init_cycles,262
+kahayan_ctu_1200,bench_latency_cycles,8
+kahayan_ctu_1200,bench_latency_spread_cycles,0
+kahayan_ctu_1200,bench_model_latency_cycles,8
+kahayan_ctu_1200,bench_model_min_depth,8
+kahayan_ctu_1200,bench_model_peak_tpc,4
+kahayan_ctu_1200,bench_model_throughput_tpc_d10,3.038
+kahayan_ctu_1200,bench_model_throughput_tpc_d11,3.114
+kahayan_ctu_1200,bench_model_throughput_tpc_d12,3.149
+kahayan_ctu_1200,bench_model_throughput_tpc_d13,3.18
+kahayan_ctu_1200,bench_model_throughput_tpc_d14,3.194
+kahayan_ctu_1200,bench_model_throughput_tpc_d15,3.206
+kahayan_ctu_1200,bench_model_throughput_tpc_d16,3.206
+kahayan_ctu_1200,bench_model_throughput_tpc_d4,1.436
+kahayan_ctu_1200,bench_model_throughput_tpc_d5,1.777
+kahayan_ctu_1200,bench_model_throughput_tpc_d6,2.103
+kahayan_ctu_1200,bench_model_throughput_tpc_d7,2.41
+kahayan_ctu_1200,bench_model_throughput_tpc_d8,2.677
+kahayan_ctu_1200,bench_model_throughput_tpc_d9,2.89
+kahayan_ctu_1200,bench_peak_burst,16
+kahayan_ctu_1200,bench_peak_tpc,4
+kahayan_ctu_1200,bench_throughput_tpc,3.219
+kahayan_ctu_1200,bench_workload_end_ns,142307
+kahayan_ctu_1200,bench_workload_start_ns,138987
+kahayan_ctu_1200,cell_area_um2,9950.91
+kahayan_ctu_1200,core_area_um2,46688.1
+kahayan_ctu_1200,die_area_um2,48600.7
+kahayan_ctu_1200,excepted_endpoints,18575
+kahayan_ctu_1200,exceptions,15
+kahayan_ctu_1200,hold_slack_ns,0.000191
+kahayan_ctu_1200,max_delays_ns,0.83
+kahayan_ctu_1200,period_ns,0.83
+kahayan_ctu_1200,power_mw,151.534
+kahayan_ctu_1200,setup_slack_ns,0.050913
+kahayan_ctu_1200,synth_cells,39729
+kahayan_ctu_1200,timed_endpoints,75899
+kahayan_ctu_1200,wire_length_um,698327
 kahayan_ctu_eco1,bench_init_cycles,262
 kahayan_ctu_eco1,bench_latency_cycles,8
 kahayan_ctu_eco1,bench_latency_spread_cycles,0
