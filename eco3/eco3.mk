@@ -242,4 +242,20 @@ $(ECO3_OUT)/cones/%.txt: $(ECO3_OUT)/9_finish.odb eco3/cone_paths.tcl FORCE
 	    $(call PNR_RUN,eco3/cone_paths.tcl,$(ECO3_OUT)/logs/cones_$*.log) > /dev/null \
 	    || { tail -20 $(ECO3_OUT)/logs/cones_$*.log; exit 1; }
 
+
+# -----------------------------------------------------------------------------
+# DRC windows of the change (R7-2)
+# -----------------------------------------------------------------------------
+# The windows of sign-off's DRC that the changed nets' shapes touch, and
+# which of the runs named in ECO3_DRC_RUNS (sign-off output folders of
+# --only drc, each with its own --seed and --out) drew them
+# (the machine's Python with the klayout module reads the GDS).
+ECO3_DRC_RUNS  ?=
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+
+.PHONY: eco3-drc-windows
+eco3-drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --start $(SPARE_OUT)/final.def --final $(ECO3_OUT)/final.def \
+	    --gds $(ECO3_OUT)/final.gds --top $(DESIGN) --lef $(LEF_FILES) --runs $(ECO3_DRC_RUNS)
+
 endif

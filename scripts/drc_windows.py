@@ -6,19 +6,22 @@
 # Sign-off's DRC of a large block checks a draw of the die's 10 um windows
 # (columns and lines over the GDS's outline, the count rounded up) and says
 # so in a note; --seed draws others. This reading takes the nets whose
-# wiring differs between two DEFs, the shapes of their wiring in the final
-# DEF, and the windows that those shapes touch. For each sign-off output
+# wiring differs between two DEFs, the shapes of their final wiring that
+# their start wiring does not hold (the changed shapes), and the windows that
+# any shape of those nets touches. A marker counts on a changed shape where it touches one
+# on a layer that the rule's name names. For each sign-off output
 # folder given, it reads which windows the run drew from the window files of
 # its drc folder (the centre of the small shapes of each file), and the
 # markers of its violations.txt. It prints each touched window with the runs
-# that drew it, every marker in a touched window, and every marker that
-# touches a changed shape. Exits 1 if a touched window was drawn by no run
+# that drew it, the markers in touched windows by rule, and every marker
+# that touches a changed shape. Exits 1 if a touched window was drawn by no run
 # or a marker touches a changed shape, and 2 on a folder or file that it
 # cannot read.
 
 import argparse
 import math
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "spare"))
@@ -40,9 +43,16 @@ def changed_shapes(start_def, final_def, lef_files):
     if not units:
         print(f"drc_windows: no UNITS line in {final_def}")
         sys.exit(2)
+    # The changed shapes: those of the final wiring that the start wiring of
+    # the same nets does not hold
+    before = set()
+    for name in nets:
+        if name in start:
+            before.update(net_changes.wiring_shapes(start[name][1], vias))
     boxes = []
     for name in nets:
         for layer, shape in net_changes.wiring_shapes(final[name][1], vias):
+            changed = (layer, shape) not in before
             if shape[0] == "wire":
                 (x0, y0), (x1, y1) = shape[1], shape[2]
             elif shape[0] == "via":
@@ -51,7 +61,7 @@ def changed_shapes(start_def, final_def, lef_files):
                 (px, py), (rx0, ry0, rx1, ry1) = shape[1], shape[2]
                 x0, y0, x1, y1 = px + rx0, py + ry0, px + rx1, py + ry1
             boxes.append((name, layer, min(x0, x1) / units - HALF_WIDTH_UM, min(y0, y1) / units - HALF_WIDTH_UM,
-                          max(x0, x1) / units + HALF_WIDTH_UM, max(y0, y1) / units + HALF_WIDTH_UM))
+                          max(x0, x1) / units + HALF_WIDTH_UM, max(y0, y1) / units + HALF_WIDTH_UM, changed))
     return nets, boxes
 
 
@@ -111,6 +121,11 @@ def read_markers(folder):
     return markers
 
 
+def rule_layers(rule):
+    """The layers that a rule's name names, such as M2 and V1 in V1.M2.S.1"""
+    return {word for word in rule.split(".") if re.fullmatch(r"[MV]\d", word)}
+
+
 def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
@@ -140,7 +155,7 @@ def main():
             for j in range(max(0, int((y0 - bottom) // height)), min(lines - 1, int((y1 - bottom) // height)) + 1):
                 if touches(box[2:6], square_box((i, j))):
                     touched.setdefault((i, j), set()).add(box[0])
-    print(f"changed nets: {len(nets)}, shapes: {len(boxes)}; die of {columns} x {lines} windows of "
+    print(f"changed nets: {len(nets)}, shapes: {len(boxes)}, changed shapes: {sum(box[6] for box in boxes)}; die of {columns} x {lines} windows of "
           f"{width:.3f} x {height:.3f} um; touched windows: {len(touched)}")
 
     status = 0
@@ -161,13 +176,18 @@ def main():
         for folder in args.runs:
             name = os.path.basename(os.path.normpath(folder))
             inside = [m for m in markers[folder] if any(touches(m[1:], square_box(s)) for s in touched)]
-            hits = [m for m in inside if any(touches(m[1:], box[2:6]) for box in boxes)]
+            hits = [m for m in inside if any(box[6] and box[1] in rule_layers(m[0]) and touches(m[1:], box[2:6])
+                                             for box in boxes)]
             on_changed += len(hits)
             print(f"{name}: {len(draws[folder])} windows drawn, {len(draws[folder] & set(touched))} of them touched; "
                   f"{len(markers[folder])} markers, {len(inside)} in touched windows, {len(hits)} on changed shapes")
+            by_rule = {}
             for marker in inside:
-                print(f"  {'ON CHANGED SHAPE ' if marker in hits else ''}{marker[0]} "
-                      f"({marker[1]:.3f} {marker[2]:.3f} {marker[3]:.3f} {marker[4]:.3f})")
+                by_rule[marker[0]] = by_rule.get(marker[0], 0) + 1
+            print("  markers in touched windows by rule: " +
+                  (", ".join(f"{rule} {count}" for rule, count in sorted(by_rule.items())) or "none"))
+            for marker in hits:
+                print(f"  ON CHANGED SHAPE {marker[0]} ({marker[1]:.3f} {marker[2]:.3f} {marker[3]:.3f} {marker[4]:.3f})")
         if on_changed:
             status = 1
         print(f"DRC WINDOWS {'PASS' if status == 0 else 'FAIL'}")
