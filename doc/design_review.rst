@@ -192,17 +192,53 @@ comparison of its DEF with the 1.1 DEF.
 Release 1.2 was read again before release 1.3 (ECO 3 on the spares). The
 findings are listed below.
 
-=====  ===============================================  ========  ==================================================  ============================  ========
+=====  ===============================================  ========  ==================================================  ============================  ===============
 ID     Failing case                                     Severity  Fix or reason for none                              Test or run                   State
-=====  ===============================================  ========  ==================================================  ============================  ========
+=====  ===============================================  ========  ==================================================  ============================  ===============
 R6-1   The DEF copies, the netlists, the GDS and the    Minor     Each of these follows a stamp of its script and of  After a full build, every     passes (run 21)
        views follow file dates, so a new checkout                 the stamp of its source stage, as the layout        committed file given a new
-       writes the 1.0 netlist and the scan-swap DEF               stages do                                           date; the next make signoff's
-       again with no change of content                                                                                layout part runs nothing
+       writes the 1.0 netlist and the scan-swap DEF               stages do                                           date; the next make
+       again with no change of content                                                                                signoff's layout part runs
+                                                                                                                      nothing
 R6-2   The 1.2 layout's DRC adds LIG.LISD.S.7 and       Minor     None: every marker lies inside one TIELOx1 or       The markers read against the  listed
        V1.S.4 and more V0.S.1 markers, at the spares,             DFFHQNx1 and comes from the cell itself, not from   cell outlines of the 1.2
        in layers that no metal-only change can mend               the abutment; the 1.2 base layers stay as           layout and on each cell
                                                                   released (floorplan description, section 9.6)       alone (run 20)
+=====  ===============================================  ========  ==================================================  ============================  ===============
+
+1.7 Release 1.3 review and the plan of 2.0
+------------------------------------------
+
+Release 1.3 was read again before release 2.0, and the plan of 2.0 had one
+review by reading, against its budgets. The findings are listed below.
+
+=====  ===============================================  ========  ==================================================  ============================  ========
+ID     Failing case                                     Severity  Fix or reason for none                              Test or run                   State
+=====  ===============================================  ========  ==================================================  ============================  ========
+R7-1   The comment on the goals of ECO 3's              Minor     The configuration says beside its targets that the  The configuration as          fixed
+       configuration gives 24 spares and 56 nets; run             repair took the margin of four; the committed       committed
+       20 used 28 spares and 60 nets                              targets stay as they are
+R7-2   Sign-off's DRC of 1.3 draws a fifth of the       Minor     The 30 windows that the changed nets' shapes touch  make eco3-drc-windows on the  listed
+       windows, and the record does not say whether               are listed, and sign-off's own DRC runs with other  default draw and seeds 1 to
+       any drawn window holds ECO 3's routes                      draws (--seed) until each was drawn; 10 stock       4 (run 22)
+                                                                  M4.S.5 markers lie on ECO 3's new M4 routes
+R7-3   The clock trunks have no routing rule, so ECO    Minor     2.0's trunks get a rule of double spacing on M4 to  Run 22: 281 trunk nets carry  fixed
+       3's router laid a route beside trunk                       M7 (the kit's width tables allow no double width);  the rule in the routed DEF
+       clkbuf_1_0_0_clk and took 0.09 ps from the                 a later ECO stage routes from the DEF that keeps
+       worst path                                                 the rule (floorplan description, section 10.2)
+R7-4   The frozen outline leaves about 240 um2 of cell  Serious   Threshold swaps before sizing, sizing before logic  Run 22: the floorplan check   passes
+       area under the floorplan check's 47%; an                   (floorplan description, section 10.1)               reads 46.1% at placement
+       upsized synthesis at 833 ps starts at 47.4 to                                                                  start
+       47.7% and fails the check
+R7-5   A target missed after three attempts leaves a    Serious   The release run records SIGNOFF OPEN with its       Run 22 (SIGNOFF PASS,         passes
+       pending row, and --release allows nothing open,            rows, --release runs only with nothing open, and    nothing pending) and the
+       so no release could be made                                the README says whether 2.0 is signed off           release run 23
+R7-6   At a core period of exactly 833 ps the phase     Minor     The design file's core clock is 830 ps, so the      Bench ahb at 830 ps: 12 of    fails
+       between the clocks moves 1 ps a fabric cycle,              phase moves 10 ps a fabric cycle; the integration   12 commits read 7, none 6
+       and the AHB runs see about 300 of its 833 ps               notes say that no phase relation is needed. At 830  (seeds 1 to 3); at 820 ps
+                                                                  ps the 6-read outcome needs the acknowledge within  one reads 6
+                                                                  a 10 ps window of phase (3 x 830 = 2,490 of 2,500
+                                                                  ps), which no commit of the run hits
 =====  ===============================================  ========  ==================================================  ============================  ========
 
 2 Runs

@@ -277,13 +277,14 @@ The cone cells by family are listed below.
 Family                  Cells    Share    Drives, most used first
 ======================  =======  =======  ===============================
 AO, OA                  3,455    39.5%    x1 2,958, x2 497
-Inverter, buffer        3,091    35.3%    x1 2,125, x2 418, x3 188, x4 128
+Inverter, buffer        3,091    35.3%    x1 2,125, x2 418, x3 188, x4
+                                          128
 AND, OR                 1,389    15.9%    x1 821, x2 559
 Majority, adders        320      3.7%     x1 315
 NAND, NOR               196      2.2%     x1 190, x2 6
 XOR, XNOR               175      2.0%     x2 164, x1 11
 AOI, OAI                121      1.4%     x1 121
-======================================  =======  =======  ===============================
+======================  =======  =======  ===============================
 
 Of the cone cells 87% are LVT (7,618) and 13% SLVT (1,129). Synthesis maps
 most logic to AND-OR and OR-AND cells of three or more inputs; a metal-only
@@ -464,3 +465,86 @@ The deck ran on 103 of the die's 513 windows, whose cores hold 19 of the
 54 tie cells and 21 of the 54 flip-flops. Over the whole die the same cells
 would give 216 LIG.LISD.S.7, 54 V0.S.1 and 54 V1.S.4 markers, a count from
 the per-cell figures that no run has measured.
+
+10 Release 2.0, the 1,200 MHz grade
+===================================
+
+Release 2.0 lays the 1.3 RTL out again at 830 ps on the same floorplan: the
+outline, the zones, the macro places, the pins and their order and the power
+grid are those of sections 2 to 6, read from the 1.06 GHz grade's settings
+(``flow/kahayan_ctu_1200`` holds only what differs). The run record of
+release 2.0 (run 22) gives the trial, the paths and the figures.
+
+10.1 Utilization at placement start
+-----------------------------------
+
+The floorplan check reads 46.1% at placement start (9,139.3 of 19,840 um2),
+against 45.8% (9,079.1 um2) for the 1.0 placement that 1.1 to 1.3 keep. Of
+the 60.2 um2 added, 42.3 um2 are the function of ECO 1 and ECO 3 (the 1.3
+RTL synthesized at 943 ps against the 1.0 RTL) and 17.8 um2 the speed grade
+(the same RTL at 830 ps). Synthesis met the tighter clock with threshold
+swaps first, which cost no area (the LVT and SLVT cells share footprints):
+the SLVT cells of the netlist rose from 297 to 888 (0.75% to 2.2%). No
+retimed register, no floorplan change for timing and no RTL change were
+needed (R7-4). The spare groups are placed after this reading, in the clock
+stage, and are not counted in it: their 702 cells take 79.5 um2 (0.4
+points), which would make 46.5%.
+
+10.2 Clock plan
+---------------
+
+The trees are built as in 1.3 (BUFx4 to BUFx12 LVT, the root a BUFx12, the
+SRAM clock pins hung on buffers of their own off the register tree), with
+the skew bound of 30 ps. The project's clock report of the routed designs
+(``make clock-report``, routed parasitics, no derates) is listed below.
+
+=======  ======  =======================  =======================
+Clock    Corner  1.3: insertion, skew      2.0: insertion, skew
+=======  ======  =======================  =======================
+clk      SS      314.0 to 351.3, 37.2     293.9 to 337.5, 43.6
+clk      TT      230.3 to 258.0, 27.7     216.6 to 250.1, 33.6
+clk      FF      183.0 to 205.3, 22.2     171.9 to 201.0, 29.1
+hclk     SS      133.9 to 137.1, 3.3      117.4 to 141.2, 23.7
+=======  ======  =======================  =======================
+
+Every trunk net of the core clock, a clock net that drives only clock
+buffers (281 nets of the routed DEF, from the root to the last level
+above the leaves), is
+routed under the rule ``clock_trunk``: twice the layer's spacing on M4 to
+M7 at the layer's width. The kit's width tables allow on M4 and M5 no width
+between the minimum (24 nm) and five times it, and there is no shielding
+command, so the rule widens the spacing alone. It gains a free track beside
+every trunk, so that no signal route runs next to one, and with it the
+coupling that cost 0.09 ps in ECO 3 (R7-3); it costs those tracks along
+14.9 mm of trunk wire, 30% of the 49.3 mm of clock wire. Leaves keep the default rule, since their
+registers are spread and their wires short. Sign-off's router check holds
+the nets with a rule to the LEF's spacing, not to the rule's; the router
+applies the rule, and the DEF names it on each trunk net. A later ECO stage
+of 2.0 routes in a session from that DEF, whose rule and trunk nets it
+keeps, so that its new routes keep the spacing as well.
+
+10.3 Spare cells
+----------------
+
+The 2.0 layout carries the spare plan of release 1.2: the same group
+contents (section 9.2), 54 groups, and the same reach of 32 um and 16 um in
+the centre zone. The plan's own procedure (``spare/spare_plan.py``) places
+the grid on the 2.0 placement; it gives the 1.2 points but one (g53 at
+x 120.0 um against 131.0 um), and adds no group. In the clock stage each
+group is set in the row of its point and the rows next to it, centred on
+the point, and fixed; the other cells are legalized around them. The
+floorplan check measures the reach from the centre of a group's cells, so
+the centres stay within 0.2 um of the points. Rows beyond reach get
+placement blockages (1.5 um2 in 9 pieces, a reach margin of 0.4 um), so that
+no repair puts a cell there: a first try, with the groups legalized among
+fixed cells, left repair buffers pushed to 17.2 um from a group at the south
+end of the centre column. The floorplan and scan check holds the routed
+2.0 layout to the plan with the same items as in 1.2, and fails on a spare
+input taken onto a functional net (sign-off fault ``spare_input_untied``).
+
+The group keeps DFFHQNx1 as its register. DFFLQNx1 leaves no V1.S.4 marker
+(section 9.6), but it captures on the falling edge, so a fix that needs a
+register of the rising-edge design would need a spare inverter on the clock
+as well, in a leaf net of the tree, which a metal-only change should not
+touch. The marker of DFFHQNx1 lies inside the cell, in a rule that stock
+blocks break and sign-off does not judge.
