@@ -7,7 +7,7 @@
 # and prints in mW: the clock tree (the tree's buffers, named clkbuf_*, and
 # the clock gates), the registers, the combinational cells, the SRAMs (their
 # Liberty power and sign-off's macro_power_mw, which adds the requirements'
-# figure), and the leakage by threshold (LVT _L, SLVT _SL, RVT _R). Fails on
+# figure), and the leakage by threshold (LVT _L, SLVT _SL, RVT _R) and of the SRAMs. Fails on
 # a folder without the table or the report, on a line it cannot read, and
 # when the parts do not add up to sign-off's power_mw within 1%.
 
@@ -79,11 +79,11 @@ def main():
                   f"{figures['power_mw']}")
             status = 1
         rows.append((label, parts, sram, leakage, figures))
-    print("run          total_mw  clock_tree  registers  combinational  srams  leak_LVT  leak_SLVT  leak_RVT")
+    print("run          total_mw  clock_tree  registers  combinational  srams  leak_LVT  leak_SLVT  leak_RVT  leak_SRAM")
     for label, parts, sram, leakage, figures in rows:
         print(f"{label:<12} {float(figures['power_mw']):8.2f}  {parts['clock_tree']:10.2f}  {parts['registers']:9.2f}  "
               f"{parts['combinational']:13.2f}  {sram:5.2f}  {leakage['LVT']:8.3f}  {leakage['SLVT']:9.3f}  "
-              f"{leakage['RVT']:8.3f}")
+              f"{leakage['RVT']:8.3f}  {leakage['other']:9.3f}")
     return status
 
 

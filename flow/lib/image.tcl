@@ -23,7 +23,7 @@ switch $::env(IMAGE_MODE) {
     clock {
         # The clock nets' wires over the cells, signal and supply wires off
         lappend options {Nets/Signal false} {Nets/Power false} {Nets/Ground false} {Nets/Reset false} \
-            {Nets/Tie false} {Nets/Clock true}
+            {Nets/Clock true}
     }
     congestion {
         # Wire demand estimated from the placement (RUDY). The macros show
