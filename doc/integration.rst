@@ -256,3 +256,46 @@ g27    2     5          2 INVx2, OAI21x1, XOR2x1, DFFHQNx1
 A further change in the descriptor mid channel finds no NAND2, NOR2 or
 buffer left in these four groups and takes the next ones (g26, g31, g36 and
 g22, 33 to 46 um from the reserved-bit registers).
+
+6 Release 2.0, the 1,200 MHz grade
+==================================
+
+Release 2.0 takes the place of 1.3 in the cluster. Its outline, pins, pin
+order, M8 and M9 straps (the block's supply pins), ports, registers and
+cycle behaviour are those of 1.3; the drop-in check of the hand-off
+(``make g1200-check-dropin``) compares its abstract's size and every pin's
+shapes with the 1.3 abstract, and fails on one pin moved by three tracks
+(``make g1200-check-dropin-bad``). The cluster changes the following.
+
+=============================  ==========================  ==========================
+Item                           1.3                         2.0
+=============================  ==========================  ==========================
+``clk``                        943 ps (1.06 GHz)           830 ps (1,200 MHz); the
+                                                           limit is 833 ps
+Request ports, in and out      420 ps of the period        371 ps
+Result ports, in and out       470 ps                      415 ps
+AHB-Lite, ``hclk``             1.0 ns, 2.5 ns              1.0 ns, 2.5 ns
+Latency without contention     8 cycles, 7.54 ns           8 cycles, 6.64 ns
+Power at TT, workload          134.0 mW (run 20)           151.5 mW (run 22)
+Static IR drop, worst rail     2.01%                       2.29%
+``clk`` insertion at SS        314.0 to 351.3 ps           293.9 to 337.5 ps
+``clk`` insertion at FF        183.0 to 205.3 ps           171.9 to 201.0 ps
+Timing views                   the 1.3 package             the 2.0 package, from its
+                                                           own extraction
+Spare table                    1.3's ``.spares.csv``       2.0's ``.spares.csv``: 54
+                               (28 spares used)            groups, all 648 spares free
+=============================  ==========================  ==========================
+
+``make g1200-handoff`` builds the package of 2.0 into
+``build/kahayan_ctu_1200/handoff`` after a passing sign-off run: the
+database, DEF, GDS, LEF abstract, netlist, Liberty views at SS, TT and FF,
+parasitics, the mode constraints of the grade, the pin, latency and spare
+tables, and the manifest that names release 2.0, 1,200 MHz and its
+release run. Both view checks of section 1.2 and the drop-in check run
+with it.
+
+The block needs no phase relation between ``clk`` and ``hclk``: every
+crossing is synchronized or held by the commit handshake (specification,
+section 5.2), at either grade. A metal-only change of 2.0 follows section 5
+on the 2.0 spares; its routing session must keep the trunk rule of the
+clock (floorplan description, section 10.2).

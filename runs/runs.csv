@@ -34,3 +34,6 @@ run-19-release,signoff,24.5,0.0,5.0,0,0,9966.8,0.502,67955d3
 run-20-eco3,eco3_finish,3.9,0.0,5.2,-,0,-,-,6a3a48e
 run-20-eco3,signoff,24.4,0.0,5.0,0,0,9966.8,0.502,6a3a48e
 run-21-release,signoff,24.4,0.0,5.0,0,0,9966.8,0.502,dabc87f
+run-22-g1200,trial_5_detail_place,-12.3,-24.8,-,-,-,-,-,a5f29d1
+run-22-g1200,trial_7_global_route,1.1,0.0,-,0,-,-,-,a5f29d1
+run-22-g1200,signoff,50.9,0.0,0.2,0,0,9950.9,0.502,a36614c
