@@ -15,58 +15,80 @@ Release 1.2 is the 1.1 layout with 54 groups of spare cells in its base
 layers, for later changes on the metal masks alone; its function is that of
 1.1. Release 1.3 is the first such change: ECO 3 refuses a descriptor with a
 reserved bit (126:121) set as invalid, made on 28 spares of 1.2 and the masks
-M1 to M4 and V1 to V3 alone.
+M1 to M4 and V1 to V3 alone. Release 2.0 is the 1,200 MHz speed grade of the
+1.3 function: a new layout of the 1.3 RTL at 830 ps (the limit is 833 ps),
+a drop-in for the cluster with the 1.3 outline, pins, pin order and top
+power straps, 8 cycles from request to result as before.
 
-![Routed layout of release 1.3](runs/images/run-20-routed.png)
+![Routed layout of release 2.0](runs/images/run-22-routed.png)
+
+The routed layout of 2.0 (run 22); its clock nets are in
+`runs/images/run-22-clock.png`, and the 1.3 layout in
+`runs/images/run-20-routed.png`.
 
 ## Targets and results
 
-The figures below come from commit `6a3a48e`, the whole sign-off run 20 of
-release 1.3, ECO 3 on the spare cells of the 1.2 layout (configuration
-`kahayan_ctu_eco3`, recorded in `runs/signoff.csv`). Paths through the SRAMs
-rest on their typical-only timing views, so every slack that touches an SRAM
-is an estimate. Release 1.0's figures are in run 14, release 1.1's in run 16
-and release 1.2's in run 18.
+The two grades read side by side below. The 1.3 column comes from commit
+`6a3a48e`, the whole sign-off run 20 of release 1.3 (configuration
+`kahayan_ctu_eco3`); the 2.0 column from commit `a36614c`, the whole
+sign-off run 22 of release 2.0 (configuration `kahayan_ctu_1200`, record at
+`b2554e0`); both are recorded in `runs/signoff.csv`. Paths through the SRAMs
+rest on their typical-only timing views, so every slack that touches an
+SRAM is an estimate. Release 1.0's figures are in run 14, release 1.1's in
+run 16 and release 1.2's in run 18.
 
-| Target | Required | Measured |
-|---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 943 ps, slack >= 0 | 24.4 ps (func, SS); 168.0 ps (shift, SS); 360.1 ps or more through the new invalid terms (func, SS) |
-| Hold at SS and FF, both modes | slack >= 0 | 5.0 ps (FF), 7.8 ps (SS), both modes |
-| Sustained throughput, workload run | >= 2.5 per cycle | 3.219 per cycle |
-| Peak throughput | 4 per cycle | 4.0 per cycle, burst of 16 per port |
-| Latency without contention | <= 12 cycles | 8 cycles |
-| Latency spread over all banks | identical | 0 cycles (8 from every bank and port) |
-| SLVT share | <= 35% of cells | 4.6% (flow report of the routed design) |
-| Utilization at placement start | 46% | 45.8% (the 1.0 placement, which both later releases keep) |
-| Static IR drop per rail | <= 3% | 2.01% VDD, 1.97% VSS |
-| Standard cells | about 50,000 | 48,971 after routing: 45,291 logic, 1,366 delay and hold cells, 1,612 clock tree, 702 spare and tie cells of which 28 spares carry ECO 3 (39,560 after synthesis of the 1.3 RTL) |
-| Spare cells | about 1 to 2% of the logic cells, a group within reach of every cell | 648 spares in 54 groups (1.4%), each group with its tie cell; every standard cell within 32 um of a group, 16 um in the centre zone; 620 left free after ECO 3 |
-| Outline, aspect | about 1.4:1, die at most 48,601 um2 | 260.50 x 186.57 um die (48,600.7 um2), 256.18 x 182.25 um core, 1.41 |
-| DRC and LVS | no error beyond a stock block's | DRC and LVS pass |
-| ECO 1 against the 1.0 layout (run 16) | ports, pins, pin order, outline, clock tree and placement kept | 2,341 cells added, 1,284 removed, 0 resized, 0 moved, 5,715 nets rerouted |
-| Release 1.2 against the 1.1 layout (run 18) | ports, pins, pin order, outline, clock tree, placement and logic kept; targets from the estimate | 702 cells added (target 702), 0 removed, 0 resized, 0 moved, 95 nets rerouted (target 110) |
-| Release 1.3 against the 1.2 layout | ports, pins, pin order, outline, clock tree, placement and base layers kept, metal only; targets from the estimate | 0 cells added, removed, resized or moved (targets 0), 60 nets rerouted (target 60); masks M1 to M4 and V1 to V3 changed, V4 to Pad held |
+| Target | Required | 1.3 (run 20), 943 ps | 2.0 (run 22), 830 ps |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV, both modes | slack >= 0 at the grade's period (943 ps; 833 ps at most for 2.0) | 24.4 ps (func, SS); 168.0 ps (shift, SS) | 50.9 ps (func, SS); 127.8 ps (shift, SS) |
+| Hold at SS and FF, both modes | slack >= 0 | 5.0 ps (FF), 7.8 ps (SS) | 0.2 ps (FF), 11.9 ps (SS) |
+| Port budgets, request and result ports | the grade's share of the period | 420 and 470 ps | 371 and 415 ps |
+| Sustained throughput, workload run | >= 2.5 per cycle | 3.219 per cycle | 3.219 per cycle |
+| Peak throughput | 4 per cycle | 4.0 per cycle, burst of 16 per port | 4.0 per cycle, burst of 16 per port |
+| Latency without contention | <= 12 cycles | 8 cycles (7.54 ns) | 8 cycles (6.64 ns) |
+| Latency spread over all banks | identical | 0 cycles | 0 cycles |
+| SLVT share | <= 35% of cells | 4.6% (flow report, routed) | 6.75% (flow report, routed); 2.2% after synthesis |
+| Utilization at placement start | 46%, the floorplan check's bar 45 to 47% | 45.8% (the 1.0 placement) | 46.1%; 46.5% with the spares, which are placed later |
+| Static IR drop per rail | <= 3% | 2.01% VDD, 1.97% VSS | 2.29% (worst rail) |
+| Power at TT, workload run | (estimate) | 134.0 mW | 151.5 mW: clock tree 5.9, registers 11.9, combinational 6.9, SRAMs 126.8 |
+| Standard cells | about 50,000; sign-off's ceiling 1.5 times the limits' count | 48,971 after routing: 45,291 logic, 1,366 delay and hold, 1,612 clock tree, 702 spare and tie (39,560 after synthesis) | 48,621 after routing: 44,984 logic, 1,422 delay and hold, 1,513 clock tree, 702 spare and tie (39,729 after synthesis) |
+| Spare cells | about 1 to 2% of the logic cells, a group within reach of every cell | 648 in 54 groups; 28 carry ECO 3, 620 free | 648 in 54 groups, all free; every cell within 31.0 um of a group, 15.5 um in the centre zone |
+| Outline, aspect | about 1.4:1, die at most 48,601 um2 | 260.50 x 186.57 um die (48,600.7 um2), 1.41 | the same outline, pins, pin order and M8/M9 straps (frozen check against 1.3) |
+| Clock trunks | (R7-3) | no routing rule | 281 trunk nets at double spacing on M4 to M7 |
+| DRC and LVS | no error beyond a stock block's | pass | pass |
+| Against the layout before | frozen items | 0 cells added, removed, resized or moved, 60 nets rerouted; masks M1 to M4, V1 to V3 changed, V4 to Pad held (against 1.2) | ports, pins, pin order, outline kept; M8, V8, M9, V9 held; every other mask new (against 1.3) |
+
+ECO 1 against the 1.0 layout (run 16) added 2,341 cells, removed 1,284 and
+rerouted 5,715 nets with the ports, pins, pin order, outline, clock tree and
+placement kept; release 1.2 against 1.1 (run 18) added the 702 spare and
+tie cells (target 702) and rerouted 95 nets (target 110), nothing else.
 
 ## Status
 
-The whole sign-off run of release 1.3 in both modes at every corner (run 20)
-ends in **SIGNOFF PASS**, with the project's own checks passing in the same
-`make eco3-signoff`: the floorplan and scan check with the spare plan and
-ECO 3's list of used pins, the scan shift through all twenty chains and the
-four-state reset check on its netlist, the reserved-bit boundary cases on
-the 1.1 and 1.3 RTL, and the clock and delay-cell reports. `make signoff`
-builds the 1.0, 1.1, 1.2 and 1.3 layouts in turn (`make layouts`) and then
-runs the four sign-off runs two at a time, so that every release stays
-buildable and judged from the same checkout. The figures that rest on the
-SRAMs' typical-only timing views, and the power and IR drop, which take the
-SRAM power from the requirements, are estimates. Nothing stands in a
-pending list.
+The whole sign-off run of release 2.0 in both modes at every corner (run
+22) ends in **SIGNOFF PASS** (30 passed), with the project's own checks
+passing in the same `make g1200-signoff`: the floorplan and scan check on
+the placed design and on the routed design with its spare plan, the scan
+shift through all twenty chains and the four-state reset check on its
+netlist, the assertion runs of the 2.0 RTL, and the clock, delay-cell and
+path-class reports. Release 1.3's whole run (run 20) ends in SIGNOFF PASS
+as well. `make signoff` builds the 1.0, 1.1, 1.2, 1.3 and 2.0 layouts in
+turn (`make layouts`) and then runs the five sign-off runs two at a time,
+so that every release stays buildable and judged from the same checkout.
+The figures that rest on the SRAMs' typical-only timing views, and the
+power and IR drop, which take the SRAM power from the requirements, are
+estimates. Nothing stands in a pending list.
 
 Closed:
 
 - Setup and hold in `func` and `shift` at SS, TT and FF with routed
-  parasitics, for release 1.0 (run 14), 1.1 (run 16), 1.2 (run 18) and 1.3
-  (run 20)
+  parasitics, for release 1.0 (run 14), 1.1 (run 16), 1.2 (run 18), 1.3
+  (run 20) and 2.0 at 830 ps (run 22)
+- Release 2.0 keeps the 1.3 ports, pins, pin order and outline and the
+  top's straps (M8, V8, M9, V9), by sign-off's frozen check against the 1.3
+  layout; its abstract's size and pins equal 1.3's (`make
+  g1200-check-dropin`, which fails on one pin moved)
+- Release 2.0 carries the spare plan of 1.2 (54 groups of the same
+  contents, reach 32 and 16 um) and the clock trunk rule of R7-3
 - Throughput, peak, latency and latency spread from the bench
 - Gate-level runs of the synthesized and routed netlists from three random
   starts and all ones
@@ -102,12 +124,34 @@ Closed:
 - Scan shift through every chain, the four-state reset check, the Murphi
   models of the port pipeline and the commit handshake
 - Every finding of the design review has its test or its reason
-  (`doc/design_review.rst`, R3-1 to R3-5, R4-1 to R4-3, R5-1 to R5-3, R6-1
-  and R6-2)
+  (`doc/design_review.rst`, R3-1 to R3-5, R4-1 to R4-3, R5-1 to R5-3, R6-1,
+  R6-2 and R7-1 to R7-6); R7-1, R7-3, R7-4 and R7-5 pass or are fixed
 
 Open:
 
-- Setup at func SS is 24.4 ps (R5-3). ECO 1 took it from 110.3 ps: its
+- Release 2.0's hold at FF is met by 0.2 ps, on the port path from
+  `rsp0_ready` to `g_back[0].u_back.slot_return` (run 22). The finish
+  stage's repair round works on the flow's parasitics with a 5 ps margin;
+  no repair round on sign-off's parasitics, as ECO 1 had (R4-1), was run
+  for 2.0. It meets the bar with no margin.
+- R7-6 fails its test: at 830 ps the AHB run reads 7 busy STATUS reads in
+  12 of 12 commits and never 6, the other outcome that it accepts (seeds 1
+  to 3). The 6-read outcome needs the acknowledge within a 10 ps window of
+  phase (three periods are 2,490 of the 2,500 ps hclk period), which the
+  run's commits do not hit; at 820 ps one of 12 reads 6, at 800 ps two (run
+  22, section 6). Release 2.0 stays at 830 ps; the bench is locked.
+- R7-2: sign-off's DRC of 1.3 with its default draw and further seeds
+  (run 22, section 5; run 23) leaves markers of M4.S.5, a rule that stock
+  blocks break and sign-off does not judge, on ECO 3's new M4 routes (10 in
+  the default draw); each is a listed failure of release 1.3, whose layers
+  stay as released. Which of the 30 windows the draws covered is in the
+  run records.
+- Release 2.0's trunk rule of double spacing is applied by the router;
+  sign-off's router check holds nets with a rule to the LEF's spacing only,
+  and no own check measures the rule's spacing.
+
+- Setup of release 1.3 at func SS is 24.4 ps (R5-3); release 2.0 does not
+  carry it (50.9 ps at 830 ps). ECO 1 took it from 110.3 ps: its
   bounds cone into the stage-2 queue's head register was synthesized in
   context, placed at the centres of its connections and repaired with the
   1.0 cells held, where the 1.0 cone had the whole flow's timing-driven
@@ -139,6 +183,39 @@ Open:
 - Wall time of `make signoff` depends on the machine: run 19 took 71.4
   minutes here for three releases, and the same command took about 2 h 28
   min on another machine. A release run should plan for the slower figure.
+
+## Release 2.0
+
+Release 2.0 is the 1,200 MHz speed grade of the 1.3 function, for the
+DPU's faster bin: the 1.3 RTL and bench (no RTL change of its own) laid
+out again at 830 ps, 3 ps inside the 833 ps limit so that the phase between
+the clocks moves 10 ps a fabric cycle (R7-6). The request and result ports
+keep their share of the period (371 and 415 ps), AHB-Lite keeps 1.0 ns at
+400 MHz, and every crossing is bounded by 830 ps. The specification
+(section 10) and the interface description (section 6) give the grade; the
+integration notes (section 6) say what the cluster changes: the clock, the
+port budgets, the latency in ns (6.64), the power (151.5 mW), the timing
+views of the 2.0 package and its spare table. The constraints of each grade
+are the same mode files with the grade's figures
+(`constraints/kahayan_ctu.grade.sdc`, `constraints/kahayan_ctu_1200.grade.sdc`).
+
+The drop-in: `signoff/kahayan_ctu_1200.toml` freezes the 2.0 database
+against the routed 1.3 layout, keeping ports, pins, pin order and outline
+and holding the top's straps (M8, V8, M9, V9); every other mask is new. The
+layout is `g1200/` and `flow/kahayan_ctu_1200/` on the 1.3 floorplan and
+flow: the spare groups of the 1.2 plan placed in the clock stage, and a
+routing rule of double spacing on the clock trunks (floorplan description,
+section 10). The trial at 830 ps met every path class after placement
+(+33.8 ps, the bounds compare the worst), so no retiming, floorplan change
+or setting was called for; synthesis swapped thresholds (SLVT 2.2%) and the
+start utilization is 46.1%. Run 22 records the trial, each change, the
+paths by mode, corner and class against 1.3, the figures, the pictures,
+R7-2's DRC draws of 1.3 and R7-6's reading.
+
+The release run of 2.0 (run 23) is described in its record: a fresh clone
+beside the project's folder with an empty `build/` and `HOME`, `make
+signoff SIGNOFF_FLAGS=` for the five configurations, `make g1200-handoff`
+and `signoff run signoff/kahayan_ctu_1200.toml --release`.
 
 ## Release 1.3
 
@@ -318,9 +395,14 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0, 1.1 and 1.3 (each with its own RTL), the assertion runs and the mutant proof, the boundary cases of ECO 1 and ECO 3, the lock and design checks of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice), the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design. The stages of 1.2 and 1.3 need routed layouts, which CI does not build; they run in `make signoff` |
+| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0, 1.1 and 1.3 (each with its own RTL), the assertion runs and the mutant proof, the boundary cases of ECO 1 and ECO 3, the lock and design checks of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice), the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design; for 2.0, whose RTL is 1.3's, its flow through placement with the floorplan check, its lock, design and bench at 830 ps (the bench runs at the grade's period) and the early sign-off run on its placed design. The stages of 1.2, 1.3 and 2.0 after placement need routed layouts, which CI does not build; they run in `make signoff` |
 | `make gds views` | The flow to GDS and the hand-off views (LEF, Liberty at SS, TT and FF from sign-off's parasitics, netlist, SPEF, SDC) in `build/kahayan_ctu` |
-| `make signoff` | The whole rebuild of 1.0 to 1.3: the four layouts and their views in turn (`make layouts`), then each release's own checks and sign-off run, two side by side, at `SIGNOFF_JOBS` (6) threads each |
+| `make signoff` | The whole rebuild of 1.0 to 2.0: the five layouts and their views in turn (`make layouts`), then each release's own checks and sign-off run, two side by side, at `SIGNOFF_JOBS` (6) threads each, 2.0's first |
+| `make g1200-signoff` | Release 2.0 alone: synthesis and layout at 830 ps in `build/kahayan_ctu_1200`, views, its checks and reports, and its sign-off run |
+| `make g1200-place`, `make g1200-check`, `make g1200-reports` | 2.0 through placement; its floorplan and scan check with its spare plan; clock, delay-cell and path-class reports |
+| `make g1200-handoff`, `make g1200-check-dropin` | The hand-off package of 2.0 in `build/kahayan_ctu_1200/handoff`, with both view checks and the drop-in check against the 1.3 abstract (`g1200-check-dropin-bad` is its failing case) |
+| `make path-classes` | The worst setup path of each class with its SRAM, cell and wire delay (`CLASS_STAGE`, `make g1200-run RULE=path-classes` for 2.0) |
+| `make eco3-drc-windows ECO3_DRC_RUNS=...` | The DRC windows that ECO 3's changed nets touch, which sign-off DRC draws covered them, and the markers on changed shapes (R7-2) |
 | `make eco3-signoff` | Release 1.3 alone on the built 1.2 layout: mapping, connections, routing, views, reports, boundary cases and its sign-off run |
 | `make eco3-map`, `make eco3-check`, `make eco3-nets`, `make eco3-cones` | The spares of ECO 3 and its estimate in `build/kahayan_ctu_eco3/patch`; the floorplan and scan check of the 1.3 layout; the nets and layers that changed; the worst paths through the new terms on sign-off's parasitics (after a sign-off run) |
 | `make eco3-cases` | The reserved run on the 1.1 and the 1.3 RTL, with the boundary cases that the change decides |
