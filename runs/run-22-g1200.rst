@@ -198,7 +198,37 @@ nets' 4,346 shapes). Sign-off's own DRC (``--only drc``, each draw with its
 own ``--out``) was run on the 1.3 layout with its default draw and seeds 1
 to 4; each draws 103 windows. The windows drawn, the markers, and those on
 a changed shape (one that touches it, on a layer that the rule names) are
-in section 5.1, as far as the draws had run when this record was written.
+below.
+
+5.1 Draws and markers
+---------------------
+
+.. code-block:: text
+
+   Draw      Windows drawn  Touched ones drawn  Markers  In touched windows  On changed shapes
+   default   103            14                  70,317   11,088              10
+   seed 1    103            15                  73,381   12,016               8
+   seed 2    103             9                  69,319    7,309               6
+   seed 3    103            13                  71,169   10,078               8
+   seed 4    103            14                  67,817   10,768               6
+
+   Touched windows drawn by some draw: 25 of 30
+   Never drawn (column, line): (10,7) (10,8) (14,9) (15,9) (16,9), each touched by 1 to 3 nets
+
+Every draw passed sign-off's DRC (no rule beyond those that stock blocks
+break). Over the five draws, 12 distinct markers lie on a changed shape,
+all of rule M4.S.5, one of the rules that stock blocks break and sign-off
+does not judge; in the touched windows of the default draw the same rule
+has 650 markers, most on wires that ECO 3 did not touch. The 12 are at
+(68.39, 96.19), (70.59, 97.92), (71.81, 97.70), (73.32, 96.38),
+(78.40, 96.91), (83.03, 95.98), (86.57, 98.04), (87.25, 98.76),
+(92.22, 95.21), (94.85, 98.54), (96.29, 87.91) and (103.14, 99.46) um, on
+ECO 3's new M4 routes in the descriptor mid channel. Each is a failure of
+release 1.3 by R7-2's terms and is listed; the 1.3 masks stay as released.
+The draw favours windows that hold more wire, and the five windows left
+hold little: two further draws (seeds 5 and 6) were started and stopped
+unfinished, to leave the machine to the release run, so those five windows
+stay undrawn and are listed.
 
 6 R7-6, the phase of the clocks in the AHB run
 ==============================================
