@@ -292,7 +292,11 @@ database, DEF, GDS, LEF abstract, netlist, Liberty views at SS, TT and FF,
 parasitics, the mode constraints of the grade, the pin, latency and spare
 tables, and the manifest that names release 2.0, 1,200 MHz and its
 release run. Both view checks of section 1.2 and the drop-in check run
-with it.
+with it. In the release run (run 23) the Liberty check of the 2.0 package
+failed one item, the port-timing session's worst setup at SS against
+sign-off's (2.8 ps apart, tolerance 1 ps), so that package has no manifest
+and release 2.0 is not released; its timing arcs at the ports passed
+within 6 ps.
 
 The block needs no phase relation between ``clk`` and ``hclk``: every
 crossing is synchronized or held by the commit handshake (specification,
