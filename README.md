@@ -129,6 +129,13 @@ Closed:
 
 Open:
 
+- Run 23's sign-off run of 1.3 (`kahayan_ctu_eco3`) was stopped by the
+  landing before its verdict; 1.3's last whole runs are runs 20 and 21.
+- Release 2.0 is not released: the Liberty check of its hand-off package
+  fails one item (the port-timing session's worst setup at SS is 2.8 ps
+  below sign-off's, tolerance 1 ps), so the package has no manifest and
+  the release bars (`--release`) were not run (run 23). Its sign-off runs
+  pass (runs 22 and 23).
 - Release 2.0's hold at FF is met by 0.2 ps, on the port path from
   `rsp0_ready` to `g_back[0].u_back.slot_return` (run 22). The finish
   stage's repair round works on the flow's parasitics with a 5 ps margin;
@@ -212,10 +219,26 @@ start utilization is 46.1%. Run 22 records the trial, each change, the
 paths by mode, corner and class against 1.3, the figures, the pictures,
 R7-2's DRC draws of 1.3 and R7-6's reading.
 
-The release run of 2.0 (run 23) is described in its record: a fresh clone
-beside the project's folder with an empty `build/` and `HOME`, `make
-signoff SIGNOFF_FLAGS=` for the five configurations, `make g1200-handoff`
-and `signoff run signoff/kahayan_ctu_1200.toml --release`.
+**Release 2.0 is signed off but not released.** The release run (run 23)
+took a fresh clone of commit `bb9b6f1` beside the project's folder, with an
+empty `build/` and `HOME`: `make signoff SIGNOFF_FLAGS=` gave SIGNOFF PASS
+for `kahayan_ctu_1200` (31 passed, record 39 of 39), `kahayan_ctu` (30),
+`kahayan_ctu_eco1` and `kahayan_ctu_eco2` (31 each), each with its record
+check at 39 of 39; the run of `kahayan_ctu_eco3` had started when the
+session landed and was stopped by it, so its verdict in run 23 is open
+(its five final DEFs, 1.3's included, equal the project folder's). The
+command's wall time is above 3 h 9 min here, on a shared machine (layouts
+about 57 minutes). `make
+g1200-handoff` then passed the abstract check and the drop-in check (750
+pins, none moved; its bad case fails as it must), but its Liberty check
+failed one item of fifteen: the port-timing session reads the worst setup
+slack at SS 2.8 ps below sign-off's (48.1 against 50.9 ps), over the check's
+1 ps tolerance. On one register path the two part on a single OA33x2 arc
+(53.9 against 48.6 ps) with the same loads and slews; the cause was not
+found. So the package stopped before its manifest, and `signoff run
+signoff/kahayan_ctu_1200.toml --release` was not run, since its release
+faults plant in the package. Only documents, run records, the pictures'
+script and a reading script follow commit `bb9b6f1`.
 
 ## Release 1.3
 
