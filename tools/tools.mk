@@ -16,8 +16,10 @@ SYNTH_RUN = $(GATESYN) tools/synth.tcl
 
 # Layout session: one script, pinned threads, its own log. The hooks give
 # the tool's own options, which the flow scripts append where they exist.
+# Sessions that stand in for sign-off's timing also source TIMER_HOOKS.
 # $(call PNR_RUN,script,log)
-PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) -log $(2) $(1)
+TIMER_HOOKS = tools/timer_hooks.tcl
+PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl TIMER_HOOKS=$(TIMER_HOOKS) $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) -log $(2) $(1)
 
 # Pictures come from the open tools, from a DEF
 # $(call IMAGE_RUN,script,log)
