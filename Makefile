@@ -231,7 +231,7 @@ $(EXTRACTION_DIR)/layout.sha256: $(OUT)/extraction.hash
 .PRECIOUS: $(VIEW_DIR)/$(DESIGN).%.lib.hash
 
 $(VIEW_DIR)/$(DESIGN).%.lib.hash: $(OUT)/9_finish.odb $(EXTRACTION_DIR)/layout.sha256 $(VIEW_DIR)/constraints.stamp FORCE
-	$(call stamp,scripts/handoff_model.tcl $(OUT)/9_finish.hash $(OUT)/extraction.hash $(VIEW_DIR)/constraints.hash)
+	$(call stamp,scripts/handoff_model.tcl $(TIMER_HOOKS) $(OUT)/9_finish.hash $(OUT)/extraction.hash $(VIEW_DIR)/constraints.hash)
 
 $(VIEW_DIR)/$(DESIGN).%.lib: $(VIEW_DIR)/$(DESIGN).%.lib.hash
 	@mkdir -p $(OUT)/logs

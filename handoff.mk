@@ -132,10 +132,12 @@ check-lef-bad:
 # Sign-off lists each endpoint's worst path, which gives the slack of every
 # output but not of every input. The router therefore times the packaged
 # layout with sign-off's parasitics and the committed constraints, one
-# session a corner. The models may differ from it by the tolerance, which
-# covers the tables' interpolation at the slow slews of long port wires and
-# the ideal input ramp that the models are written with in place of the
-# driving cell.
+# session a corner, timing as sign-off does and counting the port budgets
+# from the reference registers that sign-off's timing record of the corner
+# names (scripts/port_timing.tcl). The models may differ from it by the
+# tolerance, which covers the tables' interpolation at the slow slews of long
+# port wires and the ideal input ramp that the models are written with in
+# place of the driving cell.
 CHECK_MODELS      ?= $(HANDOFF)
 LIBERTY_TOLERANCE ?= 6.0
 TIMING_TOLERANCE  ?= 1.0
@@ -145,6 +147,7 @@ check-liberty:
 	@for corner in ss ff; do \
 	    PORT_CORNER=$$corner PORT_DB=$(HANDOFF).odb PORT_SPEF=$(HANDOFF).$$corner.spef \
 	    PORT_SDC=$(MODE_SDC_PREFIX).func.sdc PORT_REPORT=$(VIEW_CHECK_DIR)/port_timing.$$corner.tsv \
+	    PORT_REFERENCES=$(SIGNOFF_DIR)/timing/func/$$(echo $$corner | tr a-z A-Z)/sta.tsv \
 	        $(call PNR_RUN,scripts/port_timing.tcl,$(OUT)/logs/port_timing_$$corner.log) > /dev/null \
 	        || { tail -5 $(OUT)/logs/port_timing_$$corner.log; echo "the port timing run at $$corner did not finish"; exit 1; }; \
 	done

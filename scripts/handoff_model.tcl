@@ -10,6 +10,10 @@ read_technology
 read_corners [list $corner]
 read_db $::env(LIBERTY_DB)
 
+# The timer times as sign-off's (tools/timer_hooks.tcl)
+source $::env(TIMER_HOOKS)
+timer_as_signoff
+
 set ::clock_tree_built 1
 read_sdc $::env(LIBERTY_SDC)
 source $platform/setRC.tcl

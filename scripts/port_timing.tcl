@@ -10,6 +10,55 @@ read_technology
 read_corners [list $corner]
 read_db $::env(PORT_DB)
 
+# The timer times as sign-off's (tools/timer_hooks.tcl)
+source $::env(TIMER_HOOKS)
+timer_as_signoff
+
+# -----------------------------------------------------------------------------
+# Reference registers
+# -----------------------------------------------------------------------------
+# The port budgets count from the clock arrival at one register of each
+# clock, the one nearest the mean, which sign-off's timing record of this mode
+# and corner names. This session's clock arrivals differ from sign-off's by
+# tenths of a picosecond, enough to choose another register of the same mean
+# whose late arrival lies over a picosecond away (327.0 against 328.4 ps at
+# the slow corner in run 23). The session takes sign-off's registers: the
+# constraints source sign-off's helper, which defines at_mean_arrival anew
+# each time, and after each such source the procedure below stands in for it.
+set references [dict create]
+foreach line [split [read_file $::env(PORT_REFERENCES)] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "reference"} {
+        continue
+    }
+    if {[llength $fields] != 4} {
+        error "unparsed line in $::env(PORT_REFERENCES): $line"
+    }
+    dict set references [lindex $fields 1] [lindex $fields 2]
+}
+if {![dict size $references]} {
+    error "no reference register in $::env(PORT_REFERENCES)"
+}
+
+proc signoff_reference {clock} {
+    if {![dict exists $::references $clock]} {
+        error "sign-off's timing record names no reference register of clock $clock"
+    }
+    set pin [get_pins [dict get $::references $clock]]
+    if {[llength $pin] != 1} {
+        error "the reference register of clock $clock, [dict get $::references $clock], is not in the layout"
+    }
+    list -clock $clock -reference_pin $pin
+}
+
+proc take_signoff_references {command code result operation} {
+    if {[file tail [lindex $command end]] eq "sdc.tcl" && [info commands ::at_mean_arrival] ne ""} {
+        rename ::at_mean_arrival {}
+        interp alias {} ::at_mean_arrival {} signoff_reference
+    }
+}
+trace add execution source leave take_signoff_references
+
 # As at sign-off, the parasitics are read before the constraints, whose port
 # budgets look up the mean clock arrival, and again after them, so that the
 # port loads reach every net.
@@ -18,6 +67,11 @@ set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
+
+trace remove execution source leave take_signoff_references
+if {[llength [interp alias {} ::at_mean_arrival]] == 0} {
+    error "the constraints did not source sign-off's helper, so its reference registers were not taken"
+}
 
 set report [open $::env(PORT_REPORT) w]
 puts $report [format "worst\t%.3f\t%.3f" [worst_slack -max] [worst_slack -min]]
