@@ -98,7 +98,7 @@ g1200-run: $(G12_SRC)/src.hash
 # -----------------------------------------------------------------------------
 .PHONY: g1200-check-placed g1200-check g1200-scan-sim g1200-xcheck g1200-assertion-runs g1200-reports \
         g1200-classes g1200-images g1200-signoff g1200-handoff g1200-check-lef g1200-check-liberty \
-        g1200-check-dropin g1200-check-dropin-bad
+        g1200-check-dropin g1200-check-dropin-bad g1200-check-lef-bad g1200-check-liberty-bad
 
 # The floorplan and scan check on the placed design, whose DEF the floorplan
 # fault plants in, and on the routed design with its spare plan
@@ -157,6 +157,13 @@ g1200-check-lef:
 
 g1200-check-liberty:
 	@$(G12_SUB_MAKE) check-liberty
+
+# The views' checks on their bad inputs (two pins swapped, a setup arc shifted)
+g1200-check-lef-bad:
+	@$(G12_SUB_MAKE) check-lef-bad
+
+g1200-check-liberty-bad:
+	@$(G12_SUB_MAKE) check-liberty-bad
 
 # The drop-in: the 2.0 abstract's outline and pins against those of 1.3,
 # the abstract of the 1.3 views, which its hand-off package copies
