@@ -20,7 +20,8 @@ corner_name = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 HANDOFF_FILES = $(HANDOFF).odb $(HANDOFF).def $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF).v \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF).$(corner).lib $(HANDOFF).$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF).$(mode).sdc) \
-                $(HANDOFF).pins.csv $(HANDOFF).latency.csv $(HANDOFF_DIR)/signoff_report.json
+                $(HANDOFF).pins.csv $(HANDOFF).latency.csv $(HANDOFF).references.tsv \
+                $(HANDOFF_DIR)/signoff_report.json
 
 # Release 1.2 on: the table of spare cells (instance, cell, group, place)
 HANDOFF_SPARES ?=
@@ -99,6 +100,21 @@ $(HANDOFF).%.sdc: $(OUT)/9_finish.odb $(foreach corner,$(HANDOFF_CORNERS),$(HAND
 	    || { tail -20 $(OUT)/logs/handoff_sdc_$*.log; exit 1; }
 
 # -----------------------------------------------------------------------------
+# Reference registers
+# -----------------------------------------------------------------------------
+# The port budgets count from the clock arrival at the register of each clock
+# nearest the mean arrival. Sign-off's timing record of each corner in the
+# functional mode names it; the table gives corner, clock, register clock pin
+# and its mean arrival in ns.
+$(HANDOFF).references.tsv: $(HANDOFF_DIR)/signoff_report.json
+	@for corner in $(call corner_name,$(HANDOFF_CORNERS)); do \
+	    record=$(SIGNOFF_DIR)/timing/func/$$corner/sta.tsv; \
+	    lines=$$(grep -P "^reference\t" $$record) || { echo "no reference register in $$record"; exit 1; }; \
+	    echo "$$lines" | sed "s/^reference/$$corner/"; \
+	done > $@.new
+	@mv $@.new $@
+
+# -----------------------------------------------------------------------------
 # Latency
 # -----------------------------------------------------------------------------
 $(HANDOFF).latency.csv: $(HANDOFF_DIR)/signoff_report.json scripts/latency_table.py
@@ -133,8 +149,8 @@ check-lef-bad:
 # output but not of every input. The router therefore times the packaged
 # layout with sign-off's parasitics and the committed constraints, one
 # session a corner, timing as sign-off does and counting the port budgets
-# from the reference registers that sign-off's timing record of the corner
-# names (scripts/port_timing.tcl). The models may differ from it by the
+# from the reference registers of the package's table, which sign-off's
+# timing record names (scripts/port_timing.tcl). The models may differ from it by the
 # tolerance, which covers the tables' interpolation at the slow slews of long
 # port wires and the ideal input ramp that the models are written with in
 # place of the driving cell.
@@ -147,7 +163,7 @@ check-liberty:
 	@for corner in ss ff; do \
 	    PORT_CORNER=$$corner PORT_DB=$(HANDOFF).odb PORT_SPEF=$(HANDOFF).$$corner.spef \
 	    PORT_SDC=$(MODE_SDC_PREFIX).func.sdc PORT_REPORT=$(VIEW_CHECK_DIR)/port_timing.$$corner.tsv \
-	    PORT_REFERENCES=$(SIGNOFF_DIR)/timing/func/$$(echo $$corner | tr a-z A-Z)/sta.tsv \
+	    PORT_REFERENCES=$(HANDOFF).references.tsv \
 	        $(call PNR_RUN,scripts/port_timing.tcl,$(OUT)/logs/port_timing_$$corner.log) > /dev/null \
 	        || { tail -5 $(OUT)/logs/port_timing_$$corner.log; echo "the port timing run at $$corner did not finish"; exit 1; }; \
 	done

@@ -40,6 +40,10 @@ File                       Content and source
 ``.pins.csv``              Pin table, from the routed DEF
 ``.latency.csv``           Latency per bank and port, from the sign-off run's bench
                            log of the ``latency`` run
+``.references.tsv``        Release 2.0 on: the register of each clock whose clock
+                           arrival the port budgets count from, at each corner of
+                           the functional mode (corner, clock, clock pin, mean
+                           arrival in ns), from sign-off's timing record
 ``.spares.csv``            Release 1.2 on: one row per spare and tie cell (instance,
                            cell, group, and the lower left corner in um), from the
                            spare stage (section 5)

@@ -18,31 +18,31 @@ timer_as_signoff
 # Reference registers
 # -----------------------------------------------------------------------------
 # The port budgets count from the clock arrival at one register of each
-# clock, the one nearest the mean, which sign-off's timing record of this mode
-# and corner names. This session's clock arrivals differ from sign-off's by
-# tenths of a picosecond, enough to choose another register of the same mean
-# whose late arrival lies over a picosecond away (327.0 against 328.4 ps at
-# the slow corner in run 23). The session takes sign-off's registers: the
-# constraints source sign-off's helper, which defines at_mean_arrival anew
-# each time, and after each such source the procedure below stands in for it.
+# clock, the one nearest the mean, which sign-off's timing record names and
+# the package's table of reference registers gives for each corner. This
+# session's clock arrivals differ from sign-off's by tenths of a picosecond,
+# enough to choose another register of the same mean whose late arrival lies
+# over a picosecond away (327.0 against 328.4 ps at the slow corner in run
+# 23). The session takes sign-off's registers: the constraints source
+# sign-off's helper, which defines at_mean_arrival anew each time, and after
+# each such source the procedure below stands in for it.
 set references [dict create]
-foreach line [split [read_file $::env(PORT_REFERENCES)] \n] {
+foreach line [split [string trim [read_file $::env(PORT_REFERENCES)]] \n] {
     set fields [split $line \t]
-    if {[lindex $fields 0] ne "reference"} {
-        continue
-    }
     if {[llength $fields] != 4} {
         error "unparsed line in $::env(PORT_REFERENCES): $line"
     }
-    dict set references [lindex $fields 1] [lindex $fields 2]
+    if {[lindex $fields 0] eq [string toupper $corner]} {
+        dict set references [lindex $fields 1] [lindex $fields 2]
+    }
 }
 if {![dict size $references]} {
-    error "no reference register in $::env(PORT_REFERENCES)"
+    error "no reference register of corner $corner in $::env(PORT_REFERENCES)"
 }
 
 proc signoff_reference {clock} {
     if {![dict exists $::references $clock]} {
-        error "sign-off's timing record names no reference register of clock $clock"
+        error "no reference register of clock $clock at corner [string toupper $::corner]"
     }
     set pin [get_pins [dict get $::references $clock]]
     if {[llength $pin] != 1} {

@@ -246,7 +246,8 @@ says    = "FAIL ss setup, request inputs"
 needs   = ["build/kahayan_ctu_1200/handoff/kahayan_ctu.odb", "build/kahayan_ctu_1200/handoff/kahayan_ctu.ss.lib",
            "build/kahayan_ctu_1200/handoff/kahayan_ctu.tt.lib", "build/kahayan_ctu_1200/handoff/kahayan_ctu.ff.lib",
            "build/kahayan_ctu_1200/handoff/kahayan_ctu.v", "build/kahayan_ctu_1200/handoff/kahayan_ctu.func.sdc",
-           "build/kahayan_ctu_1200/handoff/kahayan_ctu.ss.spef", "build/kahayan_ctu_1200/handoff/kahayan_ctu.ff.spef"]
+           "build/kahayan_ctu_1200/handoff/kahayan_ctu.ss.spef", "build/kahayan_ctu_1200/handoff/kahayan_ctu.ff.spef",
+           "build/kahayan_ctu_1200/handoff/kahayan_ctu.references.tsv"]
 release = true
 
 # The drop-in check compares the 2.0 abstract's outline and pins with the

@@ -234,5 +234,6 @@ says    = "FAIL ss setup, request inputs"
 needs   = ["build/kahayan_ctu_eco2/handoff/kahayan_ctu.odb", "build/kahayan_ctu_eco2/handoff/kahayan_ctu.ss.lib",
            "build/kahayan_ctu_eco2/handoff/kahayan_ctu.tt.lib", "build/kahayan_ctu_eco2/handoff/kahayan_ctu.ff.lib",
            "build/kahayan_ctu_eco2/handoff/kahayan_ctu.v", "build/kahayan_ctu_eco2/handoff/kahayan_ctu.func.sdc",
-           "build/kahayan_ctu_eco2/handoff/kahayan_ctu.ss.spef", "build/kahayan_ctu_eco2/handoff/kahayan_ctu.ff.spef"]
+           "build/kahayan_ctu_eco2/handoff/kahayan_ctu.ss.spef", "build/kahayan_ctu_eco2/handoff/kahayan_ctu.ff.spef",
+           "build/kahayan_ctu_eco2/handoff/kahayan_ctu.references.tsv"]
 release = true
