@@ -220,9 +220,10 @@ R7-1   The comment on the goals of ECO 3's              Minor     The configurat
        20 used 28 spares and 60 nets                              targets stay as they are
 R7-2   Sign-off's DRC of 1.3 draws a fifth of the       Minor     The 30 windows that the changed nets' shapes touch  make eco3-drc-windows on the  listed
        windows, and the record does not say whether               are listed, and sign-off's own DRC ran with other   default draw and seeds 1 to
-       any drawn window holds ECO 3's routes                      draws (--seed): 25 of 30 drawn in five draws, five  4 (run 22)
-                                                                  low-wire windows left undrawn; 12 markers of the
-                                                                  stock rule M4.S.5 lie on ECO 3's new M4 routes
+       any drawn window holds ECO 3's routes                      draws (--seed): all 30 drawn in seven draws; 12     4 (run 22), and seeds 134
+                                                                  markers of the stock rule M4.S.5 lie on ECO 3's     and 2098 (run 24)
+                                                                  new M4 routes, none in the five windows that the
+                                                                  last two draws added
 R7-3   The clock trunks have no routing rule, so ECO    Minor     2.0's trunks get a rule of double spacing on M4 to  Run 22: 281 trunk nets carry  fixed
        3's router laid a route beside trunk                       M7 (the kit's width tables allow no double width);  the rule in the routed DEF
        clkbuf_1_0_0_clk and took 0.09 ps from the                 a later ECO stage routes from the DEF that keeps

@@ -147,12 +147,12 @@ Open:
   phase (three periods are 2,490 of the 2,500 ps hclk period), which the
   run's commits do not hit; at 820 ps one of 12 reads 6, at 800 ps two (run
   22, section 6). Release 2.0 stays at 830 ps; the bench is locked.
-- R7-2: sign-off's DRC of 1.3 with its default draw and seeds 1 to 4 drew
-  25 of the 30 windows that ECO 3's changed nets touch; the five left hold
-  1 to 3 of its nets each and stay undrawn. Across the draws 12 markers of
-  M4.S.5, a rule that stock blocks break and sign-off does not judge, lie on
-  ECO 3's new M4 routes; each is a listed failure of release 1.3, whose
-  masks stay as released (run 22, section 5).
+- R7-2: sign-off's DRC of 1.3 with its default draw and seeds 1 to 4, 134
+  and 2098 drew all 30 windows that ECO 3's changed nets touch (runs 22 and
+  24). Across the draws 12 markers of M4.S.5, a rule that stock blocks break
+  and sign-off does not judge, lie on ECO 3's new M4 routes, none in the
+  five windows that the last two draws added; each is a listed failure of
+  release 1.3, whose masks stay as released.
 - Release 2.0's trunk rule of double spacing is applied by the router;
   sign-off's router check holds nets with a rule to the LEF's spacing only,
   and no own check measures the rule's spacing.
