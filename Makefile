@@ -21,7 +21,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds views layouts signoff signoff-1.0 signoff-early ci-flow \
+.PHONY: arbiter-test arbiter-test-bad all synth floorplan place cts route finish gds views layouts signoff signoff-1.0 signoff-early ci-flow \
         check-floorplan check-floorplan-bad equivalence images pnr-script floorplan-figures clock-report delay-cells assertion-runs mutant-proof mutant-proof-bad scan-sim scan-sim-bad xcheck xcheck-bad clean FORCE
 
 all: gds views
@@ -331,6 +331,32 @@ mutant-proof-bad:
 	if [ $$status -eq 0 ]; then echo "the mutant proof passed bit 0 of the decrement"; exit 1; \
 	elif [ $$status -eq 1 ]; then echo "the mutant proof failed on bit 0 of the decrement, as it must"; \
 	else echo "the mutant proof did not finish on bit 0 of the decrement"; exit 1; fi
+
+# Every grant of the bank arbiter against a round-robin model, the test of
+# sign-off's surviving mutant 22 of the 2.0 RTL (one term of the search
+# stuck at 0). Its bad case runs it on a copy with that term stuck at 0 for
+# last grant 2, step 1.
+ARBITER_OUT = $(BUILD)/arbiter_test
+
+arbiter-test:
+	@mkdir -p $(ARBITER_OUT)
+	@printf '%s\n' $(abspath rtl/ctu_bank_arbiter.sv tests/arbiter/arbiter_tb.sv) > $(ARBITER_OUT)/good.f
+	@$(call SIM_RUN,$(ARBITER_OUT)/good.f,arbiter_tb,1) > $(ARBITER_OUT)/good.log 2>&1; status=$$?; \
+	grep -q "^ARBITER TEST PASS" $(ARBITER_OUT)/good.log && [ $$status -eq 0 ] \
+	    && echo "arbiter test: PASS ($$(grep '^arbiter:' $(ARBITER_OUT)/good.log))" \
+	    || { tail -20 $(ARBITER_OUT)/good.log; echo "arbiter test: FAIL"; exit 1; }
+
+arbiter-test-bad:
+	@mkdir -p $(ARBITER_OUT)
+	@sed 's/if (last_grant\[last\] && request\[(last + step) % PORTS\] && !taken)/if (last_grant[last] \&\& request[(last + step) % PORTS] \&\& !(last == 2 \&\& step == 1) \&\& !taken)/' \
+	    rtl/ctu_bank_arbiter.sv > $(ARBITER_OUT)/ctu_bank_arbiter_stuck.sv
+	@if cmp -s rtl/ctu_bank_arbiter.sv $(ARBITER_OUT)/ctu_bank_arbiter_stuck.sv; then \
+	    echo "arbiter test's bad case: the term was not found to mutate"; exit 1; fi
+	@printf '%s\n' $(abspath $(ARBITER_OUT)/ctu_bank_arbiter_stuck.sv tests/arbiter/arbiter_tb.sv) > $(ARBITER_OUT)/bad.f
+	@$(call SIM_RUN,$(ARBITER_OUT)/bad.f,arbiter_tb,1) > $(ARBITER_OUT)/bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "ARBITER TEST FAIL" $(ARBITER_OUT)/bad.log; then \
+	    echo "arbiter test failed on the stuck term, as it must ($$(grep '^arbiter:' $(ARBITER_OUT)/bad.log))"; \
+	else tail -20 $(ARBITER_OUT)/bad.log; echo "arbiter test passed or did not finish on the stuck term"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Scan shift simulation

@@ -51,17 +51,67 @@ registers stops with an error.
 2 make signoff
 ==============
 
-TBD
+A fresh clone of ``b2931ad`` beside the project's folder, with ``build/`` a
+link to an empty folder and an empty ``HOME``, ran ``make signoff
+SIGNOFF_FLAGS= NUM_THREADS=8``:
+
+.. code-block:: text
+
+   SIGNOFF PASS kahayan_ctu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS kahayan_ctu_1200: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS kahayan_ctu_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS kahayan_ctu_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS kahayan_ctu_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  record  39 of 39 items passed   (each of the five)
+
+The five final DEFs equal the project folder's (SHA-256), and every figure
+of the 2.0 report equals run 22's but the simulator's run time. Wall time
+4 h 42 min (05:14 to 09:56 by the clock of the machine; layouts about 64
+minutes), on a machine that ran at the same time a CI trial (at the
+lowest priority), two sign-off DRC draws of R7-2 and, from 07:39, the
+release bars of section 4. Memory peaked at 40.9 of 47 GB in use.
 
 3 Hand-off of 2.0
 =================
 
-TBD
+``make g1200-handoff`` on the clone, after 2.0's passing run:
+
+.. code-block:: text
+
+   LEF CHECK PASS
+   PASS timing run equals sign-off, slow corner, setup: worst 51.005 ps, sign-off 50.913 ps
+   PASS timing run equals sign-off, fast corner, hold: worst 0.275 ps, sign-off 0.191 ps
+   LIBERTY CHECK PASS
+   manifest: commit b2931add1f53, tree clean
+   manifest: sign-off PASS, finished 2026-12-24T07:34:12+00:00
+   manifest: 18 files in build/kahayan_ctu_1200/handoff/manifest.json
+   dropin: 750 pins compared, 0 differ; PASS
+
+The manifest names release 2.0, 1,200 MHz and run 24.
 
 4 Release bars of 2.0
 =====================
 
-TBD
+``signoff run signoff/kahayan_ctu_1200.toml --release -j 4`` on the same
+clone (6,569 s, beside the 1.1 to 1.3 sign-off runs):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       11 of 11 items passed
+   PASS  record       39 of 39 items passed
+   SIGNOFF PASS kahayan_ctu_1200: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its mutant notes name two survivors: 90 (the AHB settling count, listed
+since release 1.0) and 22, one term of the bank arbiter's round-robin
+search stuck at 0 in the page crossbar's bank 2. Mutant 22 also survived
+in run 22 and had not been listed. ``make arbiter-test`` (after this run)
+compares every grant of the arbiter with a round-robin model: 272 checks
+pass on the RTL, and a copy with one term stuck at 0 fails 32 of them
+(``make arbiter-test-bad``). Sign-off's count, decided by the locked
+bench, is unchanged.
 
 5 R7-2, the last DRC windows of ECO 3
 =====================================

@@ -38,3 +38,4 @@ run-22-g1200,trial_5_detail_place,-12.3,-24.8,-,-,-,-,-,a5f29d1
 run-22-g1200,trial_7_global_route,1.1,0.0,-,0,-,-,-,a5f29d1
 run-22-g1200,signoff,50.9,0.0,0.2,0,0,9950.9,0.502,a36614c
 run-23-release,signoff,50.9,0.0,0.2,0,0,9950.9,0.502,bb9b6f1
+run-24-release,signoff,50.9,0.0,0.2,0,0,9950.9,0.502,b2931ad

@@ -71,7 +71,11 @@ the placed design and on the routed design with its spare plan, the scan
 shift through all twenty chains and the four-state reset check on its
 netlist, the assertion runs of the 2.0 RTL, and the clock, delay-cell and
 path-class reports. Release 1.3's whole run (run 20) ends in SIGNOFF PASS
-as well. `make signoff` builds the 1.0, 1.1, 1.2, 1.3 and 2.0 layouts in
+as well. Release 2.0 is released: in its release run (run 24, a fresh
+clone of `b2931ad`) `make signoff` passed all five configurations, the 2.0
+hand-off package passed both view checks and the drop-in check and has its
+manifest, and `signoff run signoff/kahayan_ctu_1200.toml --release` ended
+in SIGNOFF PASS. `make signoff` builds the 1.0, 1.1, 1.2, 1.3 and 2.0 layouts in
 turn (`make layouts`) and then runs the five sign-off runs two at a time,
 so that every release stays buildable and judged from the same checkout.
 The figures that rest on the SRAMs' typical-only timing views, and the
@@ -129,13 +133,22 @@ Closed:
 
 Open:
 
-- Run 23's sign-off run of 1.3 (`kahayan_ctu_eco3`) was stopped by the
-  landing before its verdict; 1.3's last whole runs are runs 20 and 21.
-- Release 2.0 is not released: the Liberty check of its hand-off package
-  fails one item (the port-timing session's worst setup at SS is 2.8 ps
-  below sign-off's, tolerance 1 ps), so the package has no manifest and
-  the release bars (`--release`) were not run (run 23). Its sign-off runs
-  pass (runs 22 and 23).
+- Sign-off's mutant run of 2.0 leaves mutant 22 alive beside mutant 90:
+  one term of the bank arbiter's round-robin search stuck at 0 in the page
+  crossbar's bank 2 (runs 22 and 24), which reorders grants that the bench
+  does not check. It was not listed before run 24. `make arbiter-test`
+  now compares every grant of the arbiter with a round-robin model (272
+  checks) and fails on a copy with one term stuck at 0 (`make
+  arbiter-test-bad`, 32 errors); sign-off's count, which the locked bench
+  decides, still shows the survivor.
+- CI took 3,259 s at the landing of stop 22, against about 20 minutes
+  aimed at: the 2.0 steps (its flow through placement, its bench at 830 ps
+  and its early run) came on top of the 1.x steps. They now run as a second
+  lane beside the function steps. A trial of the two lanes in a clean
+  clone passed 13 of 13 steps in 2,501 s, at the lowest priority on a
+  machine that ran two sign-off runs at the same time (the function lane
+  2,501 s, the layout lane 2,115 s); its time on a free machine was not
+  measured.
 - Release 2.0's hold at FF is met by 0.2 ps, on the port path from
   `rsp0_ready` to `g_back[0].u_back.slot_return` (run 22). The finish
   stage's repair round works on the flow's parasitics with a 5 ps margin;
@@ -219,26 +232,29 @@ start utilization is 46.1%. Run 22 records the trial, each change, the
 paths by mode, corner and class against 1.3, the figures, the pictures,
 R7-2's DRC draws of 1.3 and R7-6's reading.
 
-**Release 2.0 is signed off but not released.** The release run (run 23)
-took a fresh clone of commit `bb9b6f1` beside the project's folder, with an
-empty `build/` and `HOME`: `make signoff SIGNOFF_FLAGS=` gave SIGNOFF PASS
-for `kahayan_ctu_1200` (31 passed, record 39 of 39), `kahayan_ctu` (30),
-`kahayan_ctu_eco1` and `kahayan_ctu_eco2` (31 each), each with its record
-check at 39 of 39; the run of `kahayan_ctu_eco3` had started when the
-session landed and was stopped by it, so its verdict in run 23 is open
-(its five final DEFs, 1.3's included, equal the project folder's). The
-command's wall time is above 3 h 9 min here, on a shared machine (layouts
-about 57 minutes). `make
-g1200-handoff` then passed the abstract check and the drop-in check (750
-pins, none moved; its bad case fails as it must), but its Liberty check
-failed one item of fifteen: the port-timing session reads the worst setup
-slack at SS 2.8 ps below sign-off's (48.1 against 50.9 ps), over the check's
-1 ps tolerance. On one register path the two part on a single OA33x2 arc
-(53.9 against 48.6 ps) with the same loads and slews; the cause was not
-found. So the package stopped before its manifest, and `signoff run
-signoff/kahayan_ctu_1200.toml --release` was not run, since its release
-faults plant in the package. Only documents, run records, the pictures'
-script and a reading script follow commit `bb9b6f1`.
+**Release 2.0 is released (run 24).** Run 23's package failed one item
+of its Liberty check: the check's port timing session let a gate's inputs
+that carry one signal switch together, which sign-off's timer does not do,
+and counted the port budgets from another register near the mean clock
+arrival than sign-off. From commit `b2931ad` the views and that session
+time a gate's inputs one at a time (`tools/timer_hooks.tcl`), and the
+package carries sign-off's reference registers (`.references.tsv`), which
+the session takes. The release run (run 24) took a fresh clone of
+`b2931ad` beside the project's folder, with an empty `build/` and `HOME`:
+`make signoff SIGNOFF_FLAGS= NUM_THREADS=8` gave SIGNOFF PASS for all five
+configurations (`kahayan_ctu` 30 passed, `kahayan_ctu_1200`,
+`kahayan_ctu_eco1`, `kahayan_ctu_eco2` and `kahayan_ctu_eco3` 31 each, record
+39 of 39 each); its five final DEFs equal the project
+folder's and every 2.0 figure equals run 22's. Its wall time was 4 h 42 min
+(layouts about 64 minutes), on a machine that also ran a CI trial and, for
+part of the time, the release bars below. `make g1200-handoff` passed the
+abstract check, the Liberty check (15 of 15: setup at SS 51.0 ps against
+sign-off's 50.9 ps, hold at FF 0.28 ps against 0.19 ps, every port arc
+within 6 ps) and the drop-in check, and wrote the manifest of release 2.0,
+1,200 MHz, run 24. `signoff run signoff/kahayan_ctu_1200.toml --release`
+then gave SIGNOFF PASS (31 passed, faults 11 of 11 with the release
+faults, record 39 of 39) in 6,569 s at 4 threads. Only documents, run
+records, CI and the arbiter test follow commit `b2931ad`.
 
 ## Release 1.3
 
@@ -418,7 +434,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage groups for 1.0, 1.1 and 1.3 (each with its own RTL), the assertion runs and the mutant proof, the boundary cases of ECO 1 and ECO 3, the lock and design checks of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice), the flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design; for 2.0, whose RTL is 1.3's, its flow through placement with the floorplan check, its lock, design and bench at 830 ps (the bench runs at the grade's period) and the early sign-off run on its placed design. The stages of 1.2, 1.3 and 2.0 after placement need routed layouts, which CI does not build; they run in `make signoff` |
+| `bash .ci/run` | The test command, in two lanes side by side at half the cores each. The function lane: sign-off's lock, design, bench, mutants and coverage groups for 1.0, 1.1 and 1.3 (each with its own RTL), the assertion runs and the mutant proof, the boundary cases of ECO 1 and ECO 3, the lock and design checks of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice), The layout lane: for 2.0, whose RTL is 1.3's, its flow through placement with the floorplan check, its lock, design and bench at 830 ps (the bench runs at the grade's period) and the early sign-off run on its placed design; then the 1.0 flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design. The stages of 1.2, 1.3 and 2.0 after placement need routed layouts, which CI does not build; they run in `make signoff` |
 | `make gds views` | The flow to GDS and the hand-off views (LEF, Liberty at SS, TT and FF from sign-off's parasitics, netlist, SPEF, SDC) in `build/kahayan_ctu` |
 | `make signoff` | The whole rebuild of 1.0 to 2.0: the five layouts and their views in turn (`make layouts`), then each release's own checks and sign-off run, two side by side, at `SIGNOFF_JOBS` (6) threads each, 2.0's first |
 | `make g1200-signoff` | Release 2.0 alone: synthesis and layout at 830 ps in `build/kahayan_ctu_1200`, views, its checks and reports, and its sign-off run |
@@ -440,6 +456,7 @@ committed.
 | `make clock-report` | Insertion delay and skew of each clock at each corner |
 | `make delay-cells` | The delay and hold cells of the routed design by endpoint class, binding mode and corner, and inserting repair |
 | `make assertion-runs` | The `resets` run of the RTL with every assertion, from all ones and three random starts |
+| `make arbiter-test` | Every grant of the bank arbiter against a round-robin model, the test of surviving mutant 22 (`arbiter-test-bad` is its failing case) |
 | `make mutant-proof` | The proof from the AHB reset that the surviving mutant changes no output (`mutant-proof-bad` is its failing case) |
 | `make handoff` | The hand-off package in `build/kahayan_ctu/handoff`, after a passing sign-off run, with the abstract and timing-model checks (`check-lef`, `check-liberty`, and their `-bad` cases) |
 | `make signoff SIGNOFF_FLAGS=` | A repeat without recording, held to `runs/signoff.csv` by sign-off's record check |
