@@ -4,3 +4,4 @@
 
 source [file join [file dirname [info script]] kahayan_ctu_1200.grade.sdc]
 source [file join [file dirname [info script]] func_mode.sdc]
+source [file join [file dirname [info script]] kahayan_ctu_1200.gates.sdc]
