@@ -78,7 +78,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/kahayan_ctu.flow.sdc"
+      "constraints/kahayan_ctu_1200.flow.sdc"
     ]
   },
   "goal": {
