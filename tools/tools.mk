@@ -114,3 +114,8 @@ ASSERT_BUILD  = $(POPPY) verilate --binary --timing --assert -j $(NUM_THREADS) -
 ASSERT_ONES   = FOLDER/bench +verilator+error+limit+100000 +verilator+rand+reset+1
 ASSERT_RANDOM = FOLDER/bench +verilator+error+limit+100000 +verilator+rand+reset+2 +verilator+seed+SEED
 export ASSERT_BUILD ASSERT_ONES ASSERT_RANDOM
+
+# A failed assertion or a fatal message of the simulator, which leaves the
+# exit status at 0, for scripts/crossing_test.py
+SIM_ERROR_PATTERN = %(Error|Fatal)\b
+export SIM_ERROR_PATTERN
