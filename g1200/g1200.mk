@@ -98,7 +98,8 @@ g1200-run: $(G12_SRC)/src.hash
 # -----------------------------------------------------------------------------
 .PHONY: g1200-check-placed g1200-check g1200-scan-sim g1200-xcheck g1200-assertion-runs g1200-reports \
         g1200-classes g1200-images g1200-signoff g1200-handoff g1200-check-lef g1200-check-liberty \
-        g1200-check-dropin g1200-check-dropin-bad g1200-check-lef-bad g1200-check-liberty-bad
+        g1200-check-dropin g1200-check-dropin-bad g1200-check-lef-bad g1200-check-liberty-bad \
+        crossing-test crossing-test-bad
 
 # The floorplan and scan check on the placed design, whose DEF the floorplan
 # fault plants in, and on the routed design with its spare plan
@@ -121,6 +122,26 @@ g1200-xcheck: $(G12_SRC)/src.hash
 g1200-assertion-runs: $(G12_SRC)/src.hash
 	@python3 scripts/assertion_runs.py --out $(G12_OUT)/assertion_runs --rtl $(G12_SRC)/rtl --jobs $(NUM_THREADS)
 
+# The power-up runs of the commit crossing from random starts, with hclk
+# idle until after the initialization and with clk idle and rst_n low. The
+# 1.3 RTL, which lacks the reset gates, must fail them by the test's own
+# verdict.
+CROSSING_OUT = $(BUILD)/crossing_test
+CROSSING_1_3 = $(CROSSING_OUT)/rtl_1_3
+
+crossing-test: $(G12_SRC)/src.hash
+	@python3 scripts/crossing_test.py --rtl $(G12_SRC)/rtl --out $(CROSSING_OUT)/release_2_0 --jobs $(NUM_THREADS)
+
+crossing-test-bad:
+	@rm -rf $(CROSSING_1_3) && mkdir -p $(CROSSING_1_3) && cp -r rtl $(CROSSING_1_3)/
+	@for patch in eco/rtl.patch eco3/rtl.patch; do patch -s -p1 -d $(CROSSING_1_3) < $$patch || exit 1; done
+	@python3 scripts/crossing_test.py --rtl $(CROSSING_1_3)/rtl --out $(CROSSING_OUT)/release_1_3 --jobs $(NUM_THREADS); \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^CROSSING TEST FAIL" $(CROSSING_OUT)/release_1_3/*.log; then \
+	    echo "the crossing test failed on the 1.3 RTL, as it must"; \
+	elif [ $$status -eq 0 ]; then echo "the crossing test passed the 1.3 RTL"; exit 1; \
+	else echo "the crossing test did not run on the 1.3 RTL"; exit 1; fi
+
 # Clock trees, delay cells and the path classes at placement and routed
 g1200-reports: $(G12_SRC)/src.hash
 	@$(G12_SUB_MAKE) clock-report
@@ -141,6 +162,7 @@ g1200-signoff: g1200 g1200-synth
 	$(MAKE) --no-print-directory $(HELD) g1200-xcheck
 	$(MAKE) --no-print-directory $(HELD) g1200-reports
 	$(MAKE) --no-print-directory $(HELD) g1200-assertion-runs
+	$(MAKE) --no-print-directory $(HELD) crossing-test crossing-test-bad
 	signoff run $(G12_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 
 G12_RELEASE = HANDOFF_RELEASE="2.0, 1,200 MHz" \
