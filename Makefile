@@ -404,10 +404,10 @@ xcheck-bad:
 # groups to the 1.1 layout (release 1.2) and ECO 3 to the spares of the 1.2
 # layout (release 1.3), each signed off in its own configuration, and
 # release 2.0, the 1,200 MHz grade, is a new layout of the 1.3 RTL with its
-# own configuration too. A repeat
-# from a clean checkout runs with SIGNOFF_FLAGS empty, so that sign-off's
-# record check holds it to the recorded figures; a release runs with
-# --release.
+# own configuration too. SIGNOFF_FLAGS is empty, so that sign-off's record
+# check holds every configuration within 2% of runs/signoff.csv. The record
+# is renewed only on request (make signoff SIGNOFF_FLAGS=--record), and a
+# release runs with --release.
 #
 # The stages need the layouts before them, not their sign-off verdicts. So
 # make signoff first builds the five layouts and their views in turn, and
@@ -418,7 +418,7 @@ xcheck-bad:
 # every database, and every file that the runs share, is held as built
 # (HELD, passed to each make below it), so that no two runs take the same
 # content stamp.
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_SIDE  ?= 2
 HELD          ?=
