@@ -175,7 +175,7 @@ Layer    Use                 Width      Pitch       Notes
 M1, M2   Rails               0.018      0.54        Follow the rows
 M5       Straps              0.12       5.4         Pair pitch, VDD and VSS
 M5       Straps over macros  0.12       4.32        A grid of its own
-M6       Straps              0.288      10.8
+M6       Straps              0.288      5.4
 M7       Straps              0.544      10.8        Via cut pitch 0.078 to M6
 M8       Mesh                1.6        24.0        1.0 um spacing
 M9       Mesh, supply pins   1.6        24.0        Via cut pitch 0.114 to M8

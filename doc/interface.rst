@@ -137,8 +137,10 @@ Write to ``COMMIT`` with bit 16 set and a row   Write data
 above 63
 ==============================================  ================================
 
-Commit busy in the table includes a ``COMMIT`` write in its data phase, so a
-write that follows a commit at once gets ERROR. Reads never change state.
+Commit busy in the table includes an accepted ``COMMIT`` write in its data
+phase, so a write that follows a commit at once gets ERROR. A read returns
+the register as it stands at its address phase, the edge that also decides a
+write's ERROR. Reads never change state.
 Counted from the ``STATUS`` read sampled at the end of the ``COMMIT`` data
 phase, busy reads set between floor(3T/P) + floor(2T/P) + 6 and
 floor(4T/P) + floor(3T/P) + 6 times in an unbroken run, with T the ``clk``
@@ -243,19 +245,37 @@ for results), so they are low at the attached logic within one ``clk``
 period of the fall. A request accepted before the
 fall and the results in flight are dropped without a result. The AHB slave is
 unaffected except that ``STATUS`` shows core ready clear and commits get
-ERROR.
+ERROR. Between a rise of ``rst_n`` and the second ``clk`` edge after its fall
+(at power-up, before ``clk`` has run), core ready may read either value. A
+``COMMIT`` taken then is performed after the initialization.
 
 After ``ahb_hresetn`` is released the slave accepts a transfer in the first
 cycle. ``CONTROL`` reads 0, and commit busy reads set at the first eight
 ``hclk`` edges that sample ``ahb_hresetn`` high and clear from the ninth on,
 when no commit is in flight. The core is unaffected and keeps translating.
+``ahb_hresetn`` may be asserted with or without ``hclk``. It must be low from
+power-up and sampled low by at least two ``hclk`` edges before its release.
+
+The table below gives what the two clocks need at power-up, by release.
+
+============  ==================================  ==================================
+Release       ``hclk`` idle until after the core  ``clk`` idle, ``rst_n`` low,
+              has initialized                     AHB reset run
+============  ==================================  ==================================
+1.0 to 1.3    One row can be written with data    Commit busy can stay set, and
+              that software never wrote           writes get ERROR, until ``clk``
+                                                  runs
+2.0           Every row reads as initialized      Busy clears from the ninth edge
+              until software commits it
+============  ==================================  ==================================
 
 6 Speed grades
 ==============
 
 Release 2.0 runs ``clk`` at 830 ps (1,200 MHz) with the function, ports,
-registers and cycle behaviour of release 1.3 (specification, section 10).
-The cluster sees only the clock change:
+registers and cycle behaviour of release 1.3 (specification, section 10),
+and with the power-up behaviour of section 5. The cluster sees only the
+clock change:
 
 =============================  ======================  ======================
 Item                           Releases 1.0 to 1.3     Release 2.0

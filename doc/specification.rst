@@ -375,11 +375,17 @@ reset, unless an AHB reset cancels it, and is performed after the
 initialization with commit busy set until then. A commit that the core has
 acknowledged was written before the reset, and the initialization erases its
 row like every other. If ``hclk`` still sees the acknowledge, busy clears
-during the initialization. If it misses it, the commit is performed again
-after the initialization. Busy therefore never clears after an
-initialization that erased the commit's row, unless the row has been written
-again or an AHB reset has cancelled the commit. Software learns of the core reset from core ready in ``STATUS`` and
-rewrites every row after it.
+during the core reset or the initialization. If it misses it, the commit is
+performed again after the initialization. Busy therefore never clears after
+an initialization that erased the commit's row, unless the row has been
+written again or an AHB reset has cancelled the commit. This needs ``hclk``
+running from the fall of ``rst_n`` until the initialization ends. ``hclk``
+may otherwise stop at any time, and a commit waits for it.
+
+``STATUS`` keeps no record of a core reset. Core ready reads clear only
+until the initialization ends and can still read set in the read at which
+busy clears, so software learns of a core reset from the system that drives
+``rst_n``, and then rewrites every row.
 
 With ``test_mode`` high the core reset follows the pin and can last a single
 ``clk`` edge. If that edge samples a commit write, the initialization level
@@ -387,8 +393,9 @@ stays low, the core leaves reset without an initialization, and the rows
 keep their contents. The initialization after a test-mode reset is therefore
 guaranteed only when ``rst_n`` stays low for at least two ``clk`` edges.
 
-``ahb_hresetn`` is a synchronous input of ``hclk`` timed with the AHB budget,
-so the slave answers a transfer in the first cycle after release. It resets
+``ahb_hresetn`` may be asserted at any time, with or without ``hclk``. Its
+release is synchronous to ``hclk`` and timed with the AHB budget, so the
+slave answers a transfer in the first cycle after release. It resets
 the AHB state, the control register (inject bits off), the request level and
 the acknowledge synchronizer, and starts a settling count of eight ``hclk``
 cycles during which commit busy stays set. The count covers a request that
@@ -399,6 +406,30 @@ An AHB reset therefore either lets a commit already taken by the core finish
 with its own data, or cancels it before the core has taken it. It never makes
 the core write a row with other data. A clock stop of ``clk`` during an AHB
 reset with a commit in flight is outside this guarantee.
+
+In release 2.0 each level of the commit handshake leaves its domain only
+once that domain's reset has acted, whether or not its clock has run. The
+request reaches the core only while ``ahb_hresetn`` is high. An AHB reset
+therefore withdraws it at once, even with ``hclk`` stopped, and a request
+flop that keeps its power-up value until ``hclk`` runs is never taken as a
+commit. The acknowledge reaches ``hclk`` only while the port enable and the
+retiming flop of the core reset are set. It falls with ``rst_n``, reads
+clear while ``clk`` has not run since power-up, and is let through again one
+edge after the core reset has cleared it, so that no pulse crosses when both
+change. For this the AHB reset must be asserted from power-up and sampled
+low by at least two ``hclk`` edges before its release. Core ready is gated
+by the ``rst_n`` pin alone and may read either value between a rise of
+``rst_n`` and the second ``clk`` edge after its fall (at power-up, before
+``clk`` has run). A ``COMMIT`` taken then is performed after the
+initialization.
+
+Releases 1.0 to 1.3 take the request and acknowledge flops across without
+these gates. When ``hclk`` first runs with ``ahb_hresetn`` low only after
+the core's initialization has ended, the core can take the request flop's
+power-up value as a commit and write one row with the power-up contents of
+the staging words and commit fields. With ``clk`` stopped and ``rst_n`` low
+from power-up, the acknowledge flop's power-up value can hold commit busy
+set after an AHB reset until ``clk`` runs.
 
 6 Test and clock gating
 =======================
@@ -446,7 +477,11 @@ clock trees, hold and port buffers and taps, has 49,860. So ``ORDER_DEPTH`` is
 16. Each further four entries per port add about 5,500 cells, and the
 sustained rate is within 1% of its limit from depth 14 on, because bank
 conflicts and not slots then bind. The bench's workload run measures 3.219
-translations per cycle at depth 16.
+translations per cycle at depth 16. In that run every request port is valid
+in every cycle and every result port is ready. Indexes are uniformly random
+over all 2,048 descriptors, offsets below 32 MiB, lengths 0 to 255 bytes and
+operations random. Every descriptor is valid with every permission, and every
+page row is filled in all four ways, so that lookups hit.
 
 8 Floorplan
 ===========
@@ -479,15 +514,20 @@ All others       shift   20%          20%
 
 The crossing paths (request level, acknowledge, core ready, staging words,
 commit fields) and ``rst_n`` are bounded by one core period with
-``set_max_delay -ignore_clock_latency``, and their hold checks are cut.
+``set_max_delay -ignore_clock_latency``, and their hold checks are cut. In
+release 2.0 the paths from the core reset's second synchronizer stage,
+retiming flop and ``rst_n`` to the acknowledge synchronizer are bounded the
+same way, and the path from ``ahb_hresetn`` to the request synchronizer by
+the AHB input budget plus one core period, because its bound counts from the
+``hclk`` edge.
 
 10 Speed grade of release 2.0
 =============================
 
 Release 2.0 is the 1,200 MHz speed grade of the 1.3 function, for the
 DPU's faster bin, and a drop-in for the cluster in place of release 1.3.
-Its RTL is that of 1.3 (the frozen RTL with ECO 1 and ECO 3), and its
-layout is new: every mask from the base layers to M7 is drawn again, while
+Its RTL is that of 1.3 (the frozen RTL with ECO 1 and ECO 3) with the
+reset gates of the commit crossing (section 5.4), and its layout is new: every mask from the base layers to M7 is drawn again, while
 the top's power straps (M8, V8, M9, V9) stay. Releases 1.0 to 1.3 stay as
 released and are still built from the same checkout.
 
