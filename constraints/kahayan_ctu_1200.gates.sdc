@@ -27,13 +27,10 @@ set_false_path -hold -from [get_ports ahb_hresetn] -to $reset_gated_request
 set reset_gated_acknowledge [get_cells u_ahb_slave.u_ack_sync.stage1_q*]
 set core_reset_levels       [get_cells {u_reset_sync.sync_stage2_q* u_reset_sync.core_reset_n_q*}]
 
-# The second synchronizer stage, the retiming flop and the rst_n pin gate
-# the acknowledge ahead of its hclk synchronizer, and test_mode selects
-# between the last two. Bounded by one core period, hold cut, as for the
-# acknowledge itself.
-set core_reset_inputs [get_ports {rst_n test_mode}]
-
+# The reset synchronizer's second stage and retiming flop, and the rst_n
+# pin, gate the acknowledge ahead of its hclk synchronizer. Bounded by one
+# core period, hold cut, as for the acknowledge itself.
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_reset_levels -to $reset_gated_acknowledge
 set_false_path -hold -from $core_reset_levels -to $reset_gated_acknowledge
-set_max_delay $crossing_bound -ignore_clock_latency -from $core_reset_inputs -to $reset_gated_acknowledge
-set_false_path -hold -from $core_reset_inputs -to $reset_gated_acknowledge
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated_acknowledge
+set_false_path -hold -from [get_ports rst_n] -to $reset_gated_acknowledge

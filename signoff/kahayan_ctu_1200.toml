@@ -66,7 +66,7 @@ reason = "the slave treats NONSEQ and SEQ alike and ignores IDLE and BUSY, so on
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous assertion into the two-flop reset synchronizer, the gates that close the request and result ports with its second stage, and the core-ready gate ahead of an hclk synchronizer"
+reason = "asynchronous assertion into the two-flop reset synchronizer, the gates that close the request and result ports with its second stage, and the core-ready and acknowledge gates ahead of their hclk synchronizers"
 
 # In shift mode test_mode takes the core reset straight from the pin, so the
 # pin reaches every core flop and the reset scheme does not apply.
@@ -79,12 +79,25 @@ reason = "the tester drives rst_n as a clk input while test_mode bypasses the re
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_slave.commit_req_q*"]
-reason = "commit request level of the four-phase handshake, two flops in clk"
+reason = "commit request level of the four-phase handshake, gated by the ahb_hresetn level so that it leaves hclk only after the AHB reset has acted, two flops in clk"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_maint.commit_ack_q*"]
-reason = "commit acknowledge level of the four-phase handshake, two flops in hclk"
+scheme   = "synchroniser"
+from     = ["u_maint.commit_ack_q*"]
+gated_by = ["u_reset_sync.sync_stage2_q*", "u_reset_sync.core_reset_n_q*"]
+reason   = "commit acknowledge level of the four-phase handshake, gated by the port enable and the core reset's retiming flop so that it leaves clk only after the core reset has acted, two flops in hclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ahb_hresetn"]
+to     = ["u_maint.u_req_sync.stage1_q"]
+reason = "the AHB reset level gates the commit request into its two clk flops, so that a request flop still at its power-up value never reaches the core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync.sync_stage2_q", "u_reset_sync.core_reset_n_q"]
+to     = ["u_ahb_slave.u_ack_sync.stage1_q"]
+reason = "the core reset's second synchronizer stage and retiming flop gate the commit acknowledge into its two hclk flops, so that it leaves clk only after the core reset has acted"
 
 [[crossing]]
 scheme = "synchroniser"
