@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 TOP = "ctu_xcheck_tb"
 BENCH = ROOT / "tests" / "xcheck" / "ctu_xcheck_tb.sv"
 MACRO_MODELS = ("fakeram_256x128.sv", "fakeram7_64x256.sv")
-CELL_SUFFIXES = ("L", "SL")
+CELL_SUFFIXES = ("R", "L", "SL")
 ERRORS_SHOWN = 8
 
 # The reset of the back end's valid register, taken out for the bad case
@@ -49,7 +49,8 @@ def bad_rtl(out):
 
 
 # The kit's models carry the RVT names only. A copy for each threshold
-# flavour renames every cell. The primitives are guarded by their own
+# flavour renames every cell, and the RVT copy keeps the names, since the
+# clock gates are RVT cells. The primitives are guarded by their own
 # defines, so the copies can be read together.
 def cell_models(out, platform):
     source_dir = Path(platform) / "verilog" / "stdcell"
