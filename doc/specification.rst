@@ -517,9 +517,9 @@ commit fields) and ``rst_n`` are bounded by one core period with
 ``set_max_delay -ignore_clock_latency``, and their hold checks are cut. In
 release 2.0 the paths from the core reset's second synchronizer stage,
 retiming flop and ``rst_n`` to the acknowledge synchronizer are bounded the
-same way, and the path from ``ahb_hresetn`` to the request synchronizer by
-the AHB input budget plus one core period, because its bound counts from the
-``hclk`` edge.
+same way. The path from ``ahb_hresetn`` to the request synchronizer is cut,
+because its input delay alone exceeds the bound and the level it carries
+stays for at least two ``hclk`` edges.
 
 10 Speed grade of release 2.0
 =============================
