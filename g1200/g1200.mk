@@ -166,9 +166,9 @@ g1200-signoff: g1200 g1200-synth
 	signoff run $(G12_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 
 G12_RELEASE = HANDOFF_RELEASE="2.0, 1,200 MHz" \
-              HANDOFF_CHANGE="the 1,200 MHz speed grade (830 ps) of the 1.3 function, a new layout with the 1.3 outline, pins and top straps" \
+              HANDOFF_CHANGE="the 1,200 MHz speed grade (830 ps) of the 1.3 function with the reset gates of the commit crossing, a new layout with the 1.3 outline, pins and top straps" \
               HANDOFF_RUN="$(G12_RUN)" HANDOFF_SPARES=$(G12_OUT)/spares.csv
-G12_RUN    ?= run 24, the release run of 2.0
+G12_RUN    ?= run 25, the reset gates of the commit crossing
 
 g1200-handoff: $(G12_SRC)/src.hash
 	@$(G12_SUB_MAKE) $(G12_RELEASE) handoff

@@ -60,19 +60,19 @@ kahayan_ctu_1200,bench_peak_tpc,4
 kahayan_ctu_1200,bench_throughput_tpc,3.219
 kahayan_ctu_1200,bench_workload_end_ns,142307
 kahayan_ctu_1200,bench_workload_start_ns,138987
-kahayan_ctu_1200,cell_area_um2,9950.91
+kahayan_ctu_1200,cell_area_um2,10012.4
 kahayan_ctu_1200,core_area_um2,46688.1
 kahayan_ctu_1200,die_area_um2,48600.7
-kahayan_ctu_1200,excepted_endpoints,18575
-kahayan_ctu_1200,exceptions,15
-kahayan_ctu_1200,hold_slack_ns,0.000191
+kahayan_ctu_1200,excepted_endpoints,18586
+kahayan_ctu_1200,exceptions,20
+kahayan_ctu_1200,hold_slack_ns,0.009355
 kahayan_ctu_1200,max_delays_ns,0.83
 kahayan_ctu_1200,period_ns,0.83
-kahayan_ctu_1200,power_mw,151.534
-kahayan_ctu_1200,setup_slack_ns,0.050913
-kahayan_ctu_1200,synth_cells,39729
+kahayan_ctu_1200,power_mw,151.604
+kahayan_ctu_1200,setup_slack_ns,0.07312
+kahayan_ctu_1200,synth_cells,39581
 kahayan_ctu_1200,timed_endpoints,75899
-kahayan_ctu_1200,wire_length_um,698327
+kahayan_ctu_1200,wire_length_um,701449
 kahayan_ctu_eco1,bench_init_cycles,262
 kahayan_ctu_eco1,bench_latency_cycles,8
 kahayan_ctu_eco1,bench_latency_spread_cycles,0
