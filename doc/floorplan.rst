@@ -469,26 +469,27 @@ the per-cell figures that no run has measured.
 10 Release 2.0, the 1,200 MHz grade
 ===================================
 
-Release 2.0 lays the 1.3 RTL out again at 830 ps on the same floorplan: the
-outline, the zones, the macro places, the pins and their order and the power
-grid are those of sections 2 to 6, read from the 1.06 GHz grade's settings
+Release 2.0 lays the 1.3 RTL, with the reset gates of the commit crossing,
+out again at 830 ps on the same floorplan: the outline, the zones, the macro
+places, the pins and their order and the power grid are those of sections 2 to 6, read from the 1.06 GHz grade's settings
 (``flow/kahayan_ctu_1200`` holds only what differs). The run record of
-release 2.0 (run 22) gives the trial, the paths and the figures.
+release 2.0 (run 22) gives the trial and the paths, and run 25 the layout
+with the reset gates of the commit crossing, whose figures are given below.
 
 10.1 Utilization at placement start
 -----------------------------------
 
-The floorplan check reads 46.1% at placement start (9,139.3 of 19,840 um2),
+The floorplan check reads 46.0% at placement start (9,130.5 of 19,840 um2),
 against 45.8% (9,079.1 um2) for the 1.0 placement that 1.1 to 1.3 keep. Of
-the 60.2 um2 added, 42.3 um2 are the function of ECO 1 and ECO 3 (the 1.3
-RTL synthesized at 943 ps against the 1.0 RTL) and 17.8 um2 the speed grade
-(the same RTL at 830 ps). Synthesis met the tighter clock with threshold
-swaps first, which cost no area (the LVT and SLVT cells share footprints):
-the SLVT cells of the netlist rose from 297 to 888 (0.75% to 2.2%). No
-retimed register, no floorplan change for timing and no RTL change were
-needed (R7-4). The spare groups are placed after this reading, in the clock
-stage, and are not counted in it: their 702 cells take 79.5 um2 (0.4
-points), which would make 46.5%.
+the 51.4 um2 added, 42.3 um2 are the function of ECO 1 and ECO 3 (the 1.3
+RTL synthesized at 943 ps against the 1.0 RTL) and 9.1 um2 the speed grade
+and the reset gates (the RTL of 2.0 at 830 ps). Synthesis met the tighter
+clock with threshold swaps first, which cost no area (the LVT and SLVT
+cells share footprints): the SLVT cells of the netlist rose from 297 to 981
+(0.75% to 2.5%). No retimed register and no floorplan change for timing
+were needed (R7-4). The spare groups are placed after this reading, in the
+clock stage, and are not counted in it: their 715 cells take 81.0 um2 (0.4
+points), which would make 46.4%.
 
 10.2 Clock plan
 ---------------
@@ -501,22 +502,22 @@ the skew bound of 30 ps. The project's clock report of the routed designs
 =======  ======  =======================  =======================
 Clock    Corner  1.3: insertion, skew      2.0: insertion, skew
 =======  ======  =======================  =======================
-clk      SS      314.0 to 351.3, 37.2     293.9 to 337.5, 43.6
-clk      TT      230.3 to 258.0, 27.7     216.6 to 250.1, 33.6
-clk      FF      183.0 to 205.3, 22.2     171.9 to 201.0, 29.1
-hclk     SS      133.9 to 137.1, 3.3      117.4 to 141.2, 23.7
+clk      SS      314.0 to 351.3, 37.2     289.0 to 336.3, 47.3
+clk      TT      230.3 to 258.0, 27.7     212.7 to 244.1, 31.4
+clk      FF      183.0 to 205.3, 22.2     166.1 to 192.3, 26.3
+hclk     SS      133.9 to 137.1, 3.3      120.3 to 138.0, 17.8
 =======  ======  =======================  =======================
 
 Every trunk net of the core clock, a clock net that drives only clock
-buffers (281 nets of the routed DEF, from the root to the last level
-above the leaves), is
+buffers (284 nets of the routed DEF of run 25, from the root to the last
+level above the leaves), is
 routed under the rule ``clock_trunk``: twice the layer's spacing on M4 to
 M7 at the layer's width. The kit's width tables allow on M4 and M5 no width
 between the minimum (24 nm) and five times it, and there is no shielding
 command, so the rule widens the spacing alone. It gains a free track beside
 every trunk, so that no signal route runs next to one, and with it the
-coupling that cost 0.09 ps in ECO 3 (R7-3); it costs those tracks along
-14.9 mm of trunk wire, 30% of the 49.3 mm of clock wire. Leaves keep the default rule, since their
+coupling that cost 0.09 ps in ECO 3 (R7-3); it cost those tracks along
+14.9 mm of trunk wire in run 22, 30% of the 49.3 mm of clock wire. Leaves keep the default rule, since their
 registers are spread and their wires short. Sign-off's router check holds
 the nets with a rule to the LEF's spacing, not to the rule's; the router
 applies the rule, and the DEF names it on each trunk net. A later ECO stage
@@ -527,10 +528,11 @@ keeps, so that its new routes keep the spacing as well.
 ----------------
 
 The 2.0 layout carries the spare plan of release 1.2: the same group
-contents (section 9.2), 54 groups, and the same reach of 32 um and 16 um in
-the centre zone. The plan's own procedure (``spare/spare_plan.py``) places
-the grid on the 2.0 placement; it gives the 1.2 points but one (g53 at
-x 120.0 um against 131.0 um), and adds no group. In the clock stage each
+contents (section 9.2) and the same reach of 32 um and 16 um in the centre
+zone. The plan's own procedure (``spare/spare_plan.py``) places the grid on
+the 2.0 placement. On the placement of run 25 it gives 55 groups (660
+spares and 55 tie cells), one more than 1.2's 54, adds none for reach, and
+leaves every cell within 31.0 um of a group, 15.7 um in the centre zone. In the clock stage each
 group is set in the row of its point and the rows next to it, centred on
 the point, and fixed; the other cells are legalized around them. The
 floorplan check measures the reach from the centre of a group's cells, so

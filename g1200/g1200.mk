@@ -2,7 +2,8 @@
 # g1200.mk -- release 2.0, the 1,200 MHz speed grade of the 1.3 function
 # =============================================================================
 # A new layout of the 1.3 RTL (the frozen RTL with ECO 1's and ECO 3's
-# patches, and the speed grade's own patch where one exists) at 830 ps, with
+# patches) with the speed grade's own patch, the reset gates of the commit
+# crossing, at 830 ps, with
 # the 1.3 outline, macro places, pins, pin order and power grid. The block's
 # own layout rules run in a second make with the grade's constraints, block
 # folder and build folder.

@@ -39,3 +39,7 @@ run-22-g1200,trial_7_global_route,1.1,0.0,-,0,-,-,-,a5f29d1
 run-22-g1200,signoff,50.9,0.0,0.2,0,0,9950.9,0.502,a36614c
 run-23-release,signoff,50.9,0.0,0.2,0,0,9950.9,0.502,bb9b6f1
 run-24-release,signoff,50.9,0.0,0.2,0,0,9950.9,0.502,b2931ad
+run-25-crossing,9_finish,-591.6,-591.6,5.1,-,-,-,-,3c6a9b8
+run-25-crossing,9_finish,19.2,0.0,5.1,-,-,-,-,bcd6009
+run-25-crossing,9_finish,18.3,0.0,12.0,-,-,10012.4,0.505,ac5f00c
+run-25-crossing,signoff,73.1,0.0,9.4,0,0,10012.4,0.505,ac5f00c

@@ -5,8 +5,9 @@
 include = ["signoff/kahayan_ctu_1200.limits.toml"]
 design  = "g1200/design.json"
 
-# Release 2.0 is a new layout of the 1.3 function at 830 ps, so the netlist
-# is proved against the synthesis of the 1.3 RTL at the grade's period.
+# Release 2.0 is a new layout of the 1.3 function with the reset gates of the
+# commit crossing at 830 ps, so the netlist is proved against the synthesis
+# of its own RTL at the grade's period.
 [files]
 synth = "build/kahayan_ctu_1200/synth.v"
 def   = "build/kahayan_ctu_1200/final.def"

@@ -16,44 +16,46 @@ layers, for later changes on the metal masks alone; its function is that of
 1.1. Release 1.3 is the first such change: ECO 3 refuses a descriptor with a
 reserved bit (126:121) set as invalid, made on 28 spares of 1.2 and the masks
 M1 to M4 and V1 to V3 alone. Release 2.0 is the 1,200 MHz speed grade of the
-1.3 function: a new layout of the 1.3 RTL at 830 ps (the limit is 833 ps),
-a drop-in for the cluster with the 1.3 outline, pins, pin order and top
-power straps, 8 cycles from request to result as before.
+1.3 function: a new layout at 830 ps (the limit is 833 ps) of the 1.3 RTL
+with reset gates on the commit crossing, a drop-in for the cluster with the
+1.3 outline, pins, pin order and top power straps, 8 cycles from request to
+result as before.
 
-![Routed layout of release 2.0](runs/images/run-22-routed.png)
+![Routed layout of release 2.0](runs/images/run-25-routed.png)
 
-The routed layout of 2.0 (run 22); its clock nets are in
-`runs/images/run-22-clock.png`, and the 1.3 layout in
+The routed layout of 2.0 (run 25); its clock nets are in
+`runs/images/run-25-clock.png`, and the 1.3 layout in
 `runs/images/run-20-routed.png`.
 
 ## Targets and results
 
 The two grades read side by side below. The 1.3 column comes from commit
 `6a3a48e`, the whole sign-off run 20 of release 1.3 (configuration
-`kahayan_ctu_eco3`); the 2.0 column from commit `a36614c`, the whole
-sign-off run 22 of release 2.0 (configuration `kahayan_ctu_1200`, record at
-`b2554e0`); both are recorded in `runs/signoff.csv`. Paths through the SRAMs
+`kahayan_ctu_eco3`); the 2.0 column from commit `ac5f00c`, the whole
+sign-off run 25 of release 2.0 with the reset gates of the commit crossing
+(configuration `kahayan_ctu_1200`, record at `a0bdc93`); both are recorded
+in `runs/signoff.csv`. Paths through the SRAMs
 rest on their typical-only timing views, so every slack that touches an
 SRAM is an estimate. Release 1.0's figures are in run 14, release 1.1's in
 run 16 and release 1.2's in run 18.
 
-| Target | Required | 1.3 (run 20), 943 ps | 2.0 (run 22), 830 ps |
+| Target | Required | 1.3 (run 20), 943 ps | 2.0 (run 25), 830 ps |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | slack >= 0 at the grade's period (943 ps; 833 ps at most for 2.0) | 24.4 ps (func, SS); 168.0 ps (shift, SS) | 50.9 ps (func, SS); 127.8 ps (shift, SS) |
-| Hold at SS and FF, both modes | slack >= 0 | 5.0 ps (FF), 7.8 ps (SS) | 0.2 ps (FF), 11.9 ps (SS) |
+| Core clock, setup at SS with 5% OCV, both modes | slack >= 0 at the grade's period (943 ps; 833 ps at most for 2.0) | 24.4 ps (func, SS); 168.0 ps (shift, SS) | 73.1 ps (func, SS); 94.4 ps (shift, SS) |
+| Hold at SS and FF, both modes | slack >= 0 | 5.0 ps (FF), 7.8 ps (SS) | 9.4 ps (FF), 19.3 ps (SS) |
 | Port budgets, request and result ports | the grade's share of the period | 420 and 470 ps | 371 and 415 ps |
 | Sustained throughput, workload run | >= 2.5 per cycle | 3.219 per cycle | 3.219 per cycle |
 | Peak throughput | 4 per cycle | 4.0 per cycle, burst of 16 per port | 4.0 per cycle, burst of 16 per port |
 | Latency without contention | <= 12 cycles | 8 cycles (7.54 ns) | 8 cycles (6.64 ns) |
 | Latency spread over all banks | identical | 0 cycles | 0 cycles |
-| SLVT share | <= 35% of cells | 4.6% (flow report, routed) | 6.75% (flow report, routed); 2.2% after synthesis |
-| Utilization at placement start | 46%, the floorplan check's bar 45 to 47% | 45.8% (the 1.0 placement) | 46.1%; 46.5% with the spares, which are placed later |
-| Static IR drop per rail | <= 3% | 2.01% VDD, 1.97% VSS | 2.29% (worst rail) |
-| Power at TT, workload run | (estimate) | 134.0 mW | 151.5 mW: clock tree 5.9, registers 11.9, combinational 6.9, SRAMs 126.8 |
-| Standard cells | about 50,000; sign-off's ceiling 1.5 times the limits' count | 48,971 after routing: 45,291 logic, 1,366 delay and hold, 1,612 clock tree, 702 spare and tie (39,560 after synthesis) | 48,621 after routing: 44,984 logic, 1,422 delay and hold, 1,513 clock tree, 702 spare and tie (39,729 after synthesis) |
-| Spare cells | about 1 to 2% of the logic cells, a group within reach of every cell | 648 in 54 groups; 28 carry ECO 3, 620 free | 648 in 54 groups, all free; every cell within 31.0 um of a group, 15.5 um in the centre zone |
+| SLVT share | <= 35% of cells | 4.6% (flow report, routed) | 5.87% (flow report, routed); 2.5% after synthesis |
+| Utilization at placement start | 46%, the floorplan check's bar 45 to 47% | 45.8% (the 1.0 placement) | 46.0%; 46.4% with the spares, which are placed later |
+| Static IR drop per rail | <= 3% | 2.01% VDD, 1.97% VSS | 2.26% (worst rail) |
+| Power at TT, workload run | (estimate) | 134.0 mW | 151.6 mW: clock tree 6.1, registers 11.9, combinational 6.8, SRAMs 126.8 |
+| Standard cells | about 50,000; sign-off's ceiling 1.5 times the limits' count | 48,971 after routing: 45,291 logic, 1,366 delay and hold, 1,612 clock tree, 702 spare and tie (39,560 after synthesis) | 49,994 after routing: 44,682 logic, 3,035 delay and hold, 1,562 clock tree, 715 spare and tie (39,581 after synthesis) |
+| Spare cells | about 1 to 2% of the logic cells, a group within reach of every cell | 648 in 54 groups; 28 carry ECO 3, 620 free | 660 in 55 groups, all free; every cell within 31.0 um of a group, 15.7 um in the centre zone |
 | Outline, aspect | about 1.4:1, die at most 48,601 um2 | 260.50 x 186.57 um die (48,600.7 um2), 1.41 | the same outline, pins, pin order and M8/M9 straps (frozen check against 1.3) |
-| Clock trunks | (R7-3) | no routing rule | 281 trunk nets at double spacing on M4 to M7 |
+| Clock trunks | (R7-3) | no routing rule | 284 trunk nets at double spacing on M4 to M7 |
 | DRC and LVS | no error beyond a stock block's | pass | pass |
 | Against the layout before | frozen items | 0 cells added, removed, resized or moved, 60 nets rerouted; masks M1 to M4, V1 to V3 changed, V4 to Pad held (against 1.2) | ports, pins, pin order, outline kept; M8, V8, M9, V9 held; every other mask new (against 1.3) |
 
@@ -64,35 +66,44 @@ tie cells (target 702) and rerouted 95 nets (target 110), nothing else.
 
 ## Status
 
-The whole sign-off run of release 2.0 in both modes at every corner (run
-22) ends in **SIGNOFF PASS** (30 passed), with the project's own checks
-passing in the same `make g1200-signoff`: the floorplan and scan check on
-the placed design and on the routed design with its spare plan, the scan
-shift through all twenty chains and the four-state reset check on its
-netlist, the assertion runs of the 2.0 RTL, and the clock, delay-cell and
+The whole sign-off run of release 2.0 with the reset gates of the commit
+crossing, in both modes at every corner (run 25), ends in **SIGNOFF PASS**
+(30 passed, its record renewed), with the project's own checks passing in
+the same `make g1200-signoff`: the floorplan and scan check on the placed
+design and on the routed design with its spare plan, the scan shift
+through all twenty chains and the four-state reset check on its netlist,
+the assertion runs and the crossing test of the 2.0 RTL (with the crossing
+test's failing case on the 1.3 RTL), and the clock, delay-cell and
 path-class reports. Release 1.3's whole run (run 20) ends in SIGNOFF PASS
-as well. Release 2.0 is released: in its release run (run 24, a fresh
-clone of `b2931ad`) `make signoff` passed all five configurations, the 2.0
-hand-off package passed both view checks and the drop-in check and has its
-manifest, and `signoff run signoff/kahayan_ctu_1200.toml --release` ended
-in SIGNOFF PASS. `make signoff` builds the 1.0, 1.1, 1.2, 1.3 and 2.0 layouts in
+as well. `make signoff` builds the 1.0, 1.1, 1.2, 1.3 and 2.0 layouts in
 turn (`make layouts`) and then runs the five sign-off runs two at a time,
-so that every release stays buildable and judged from the same checkout.
-The figures that rest on the SRAMs' typical-only timing views, and the
-power and IR drop, which take the SRAM power from the requirements, are
-estimates. Nothing stands in a pending list.
+each held to its record in `runs/signoff.csv`, so that every release stays
+buildable and judged from the same checkout. Release 2.0 as released in
+run 24 (commit `b2931ad`) lacks the reset gates; the layout of run 25
+replaces it, and its hand-off package passes both view checks and the
+drop-in check (`make g1200-handoff`). The figures that rest on the SRAMs'
+typical-only timing views, and the power and IR drop, which take the SRAM
+power from the requirements, are estimates. Nothing stands in a pending
+list.
 
 Closed:
 
 - Setup and hold in `func` and `shift` at SS, TT and FF with routed
   parasitics, for release 1.0 (run 14), 1.1 (run 16), 1.2 (run 18), 1.3
-  (run 20) and 2.0 at 830 ps (run 22)
+  (run 20) and 2.0 at 830 ps (run 25); 2.0's hold at FF is met by 9.4 ps
+  after its routed repair round to 12 ps
+- Release 2.0's commit crossing from power-up (`make crossing-test`, 32
+  random starts): with `hclk` idle until after the initialization no row
+  holds data that software did not commit, and with `clk` idle and `rst_n`
+  low busy clears from the ninth `hclk` edge; the same test fails 14 of 32
+  starts on the 1.3 RTL (`make crossing-test-bad`)
 - Release 2.0 keeps the 1.3 ports, pins, pin order and outline and the
   top's straps (M8, V8, M9, V9), by sign-off's frozen check against the 1.3
   layout; its abstract's size and pins equal 1.3's (`make
   g1200-check-dropin`, which fails on one pin moved)
-- Release 2.0 carries the spare plan of 1.2 (54 groups of the same
-  contents, reach 32 and 16 um) and the clock trunk rule of R7-3
+- Release 2.0 carries the spare plan of 1.2 (groups of the same contents,
+  reach 32 and 16 um; 55 groups on its placement) and the clock trunk rule
+  of R7-3
 - Throughput, peak, latency and latency spread from the bench
 - Gate-level runs of the synthesized and routed netlists from three random
   starts and all ones
@@ -149,11 +160,27 @@ Open:
   machine that ran two sign-off runs at the same time (the function lane
   2,501 s, the layout lane 2,115 s); its time on a free machine was not
   measured.
-- Release 2.0's hold at FF is met by 0.2 ps, on the port path from
-  `rsp0_ready` to `g_back[0].u_back.slot_return` (run 22). The finish
-  stage's repair round works on the flow's parasitics with a 5 ps margin;
-  no repair round on sign-off's parasitics, as ECO 1 had (R4-1), was run
-  for 2.0. It meets the bar with no margin.
+- Releases 1.0 to 1.3, and release 2.0 as released in run 24 (commit
+  `b2931ad`), keep the commit crossing's fault (interface description,
+  section 5): when `hclk` first runs with `ahb_hresetn` low only after the
+  core's initialization, the core can write one row from the power-up
+  staging words, a valid descriptor with a random base, limit and
+  permission among the possible contents; and with `clk` stopped and
+  `rst_n` low, commit busy can stay set after an AHB reset. Their RTL and
+  masks stay as released; a chip that takes one of them must run `hclk`
+  with the AHB reset low before the core's initialization ends.
+- The crossing test catches each fault only in a start where the faulty
+  flop powers up set, about half of them (9 and 5 of 16 on the 1.3 RTL).
+  Its `clk_idle` run holds `rst_n` low throughout. The rule that the
+  acknowledge gate opens one edge after `commit_ack_q` has been reset, and
+  the two `hclk` edges that the AHB reset needs before its release
+  (specification, section 5.4), rest on reasoning and are not tested. The
+  commit model (`make model`) does not model the reset gates.
+- Release 2.0's routed repair round works to 12 ps of hold on the flow's
+  parasitics, since sign-off read up to 6 ps less on the request port
+  paths (run 25). It added hold cells: 3,035 delay and hold cells against
+  1,422 in run 22.
+- 2.0's mutants and coverage run in `make signoff` only, not in CI.
 - R7-6 fails its test: at 830 ps the AHB run reads 7 busy STATUS reads in
   12 of 12 commits and never 6, the other outcome that it accepts (seeds 1
   to 3). The 6-read outcome needs the acknowledge within a 10 ps window of
@@ -207,54 +234,42 @@ Open:
 ## Release 2.0
 
 Release 2.0 is the 1,200 MHz speed grade of the 1.3 function, for the
-DPU's faster bin: the 1.3 RTL and bench (no RTL change of its own) laid
-out again at 830 ps, 3 ps inside the 833 ps limit so that the phase between
-the clocks moves 10 ps a fabric cycle (R7-6). The request and result ports
-keep their share of the period (371 and 415 ps), AHB-Lite keeps 1.0 ns at
-400 MHz, and every crossing is bounded by 830 ps. The specification
-(section 10) and the interface description (section 6) give the grade; the
+DPU's faster bin: the 1.3 RTL and bench with reset gates on the commit
+crossing (`g1200/rtl.patch`), laid out at 830 ps, 3 ps inside the 833 ps
+limit so that the phase between the clocks moves 10 ps a fabric cycle
+(R7-6). The request and result ports keep their share of the period (371
+and 415 ps), AHB-Lite keeps 1.0 ns at 400 MHz, and every crossing is
+bounded by 830 ps, the path from `ahb_hresetn` into the request
+synchronizer aside, which is cut. The specification (sections 5.4 and 10)
+and the interface description (sections 5 and 6) give the grade; the
 integration notes (section 6) say what the cluster changes: the clock, the
-port budgets, the latency in ns (6.64), the power (151.5 mW), the timing
+port budgets, the latency in ns (6.64), the power (151.6 mW), the timing
 views of the 2.0 package and its spare table. The constraints of each grade
 are the same mode files with the grade's figures
-(`constraints/kahayan_ctu.grade.sdc`, `constraints/kahayan_ctu_1200.grade.sdc`).
+(`constraints/kahayan_ctu.grade.sdc`, `constraints/kahayan_ctu_1200.grade.sdc`),
+and 2.0 adds the constraints of its reset gates
+(`constraints/kahayan_ctu_1200.gates.sdc`).
 
 The drop-in: `signoff/kahayan_ctu_1200.toml` freezes the 2.0 database
 against the routed 1.3 layout, keeping ports, pins, pin order and outline
 and holding the top's straps (M8, V8, M9, V9); every other mask is new. The
 layout is `g1200/` and `flow/kahayan_ctu_1200/` on the 1.3 floorplan and
-flow: the spare groups of the 1.2 plan placed in the clock stage, and a
+flow: the spare groups of the 1.2 plan placed in the clock stage, a
 routing rule of double spacing on the clock trunks (floorplan description,
-section 10). The trial at 830 ps met every path class after placement
-(+33.8 ps, the bounds compare the worst), so no retiming, floorplan change
-or setting was called for; synthesis swapped thresholds (SLVT 2.2%) and the
-start utilization is 46.1%. Run 22 records the trial, each change, the
-paths by mode, corner and class against 1.3, the figures, the pictures,
-R7-2's DRC draws of 1.3 and R7-6's reading.
+section 10), and a routed repair round of its own that works to 12 ps of
+hold. Run 22 records the trial at 830 ps, the paths by mode, corner and
+class against 1.3, R7-2's DRC draws of 1.3 and R7-6's reading.
 
-**Release 2.0 is released (run 24).** Run 23's package failed one item
-of its Liberty check: the check's port timing session let a gate's inputs
-that carry one signal switch together, which sign-off's timer does not do,
-and counted the port budgets from another register near the mean clock
-arrival than sign-off. From commit `b2931ad` the views and that session
-time a gate's inputs one at a time (`tools/timer_hooks.tcl`), and the
-package carries sign-off's reference registers (`.references.tsv`), which
-the session takes. The release run (run 24) took a fresh clone of
-`b2931ad` beside the project's folder, with an empty `build/` and `HOME`:
-`make signoff SIGNOFF_FLAGS= NUM_THREADS=8` gave SIGNOFF PASS for all five
-configurations (`kahayan_ctu` 30 passed, `kahayan_ctu_1200`,
-`kahayan_ctu_eco1`, `kahayan_ctu_eco2` and `kahayan_ctu_eco3` 31 each, record
-39 of 39 each); its five final DEFs equal the project
-folder's and every 2.0 figure equals run 22's. Its wall time was 4 h 42 min
-(layouts about 64 minutes), on a machine that also ran a CI trial and, for
-part of the time, the release bars below. `make g1200-handoff` passed the
-abstract check, the Liberty check (15 of 15: setup at SS 51.0 ps against
-sign-off's 50.9 ps, hold at FF 0.28 ps against 0.19 ps, every port arc
-within 6 ps) and the drop-in check, and wrote the manifest of release 2.0,
-1,200 MHz, run 24. `signoff run signoff/kahayan_ctu_1200.toml --release`
-then gave SIGNOFF PASS (31 passed, faults 11 of 11 with the release
-faults, record 39 of 39) in 6,569 s at 4 threads. Only documents, run
-records, CI and the arbiter test follow commit `b2931ad`.
+The reset gates (run 25): the request leaves the AHB slave only while
+`ahb_hresetn` is high, and the acknowledge leaves the core only once the
+core reset has acted (`core_released`, the reset synchronizer's port
+enable with its retiming flop), so neither level crosses before its
+domain's reset has acted, whether or not its clock has run. Release 2.0 as
+released in run 24 (commit `b2931ad`) lacks them; run 25 lays 2.0 out
+again with them from commit `ac5f00c` and renews its record (`a0bdc93`).
+No ECO script or patch on the routed database of run 24 was made. Run 25
+records the change, the tests before and after, the two layouts whose
+sign-off checks failed on the way, and the figures against run 22.
 
 ## Release 1.3
 
@@ -434,9 +449,9 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command, in two lanes side by side at half the cores each. The function lane: sign-off's lock, design, bench, mutants and coverage groups for 1.0, 1.1 and 1.3 (each with its own RTL), the assertion runs and the mutant proof, the boundary cases of ECO 1 and ECO 3, the lock and design checks of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice), The layout lane: for 2.0, whose RTL is 1.3's, its flow through placement with the floorplan check, its lock, design and bench at 830 ps (the bench runs at the grade's period) and the early sign-off run on its placed design; then the 1.0 flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design. The stages of 1.2, 1.3 and 2.0 after placement need routed layouts, which CI does not build; they run in `make signoff` |
+| `bash .ci/run` | The test command, in two lanes side by side at half the cores each. The function lane: sign-off's lock, design, bench, mutants and coverage groups for 1.0, 1.1 and 1.3 (each with its own RTL), the assertion runs and the mutant proof, the boundary cases of ECO 1 and ECO 3, the lock and design checks of 1.2 (whose RTL and bench are those of 1.1, so its function groups are not run twice), The layout lane: for 2.0, its flow through placement with the floorplan check, the crossing test and its failing case, its lock, design and bench at 830 ps (the bench runs at the grade's period; its mutants and coverage run in `make signoff` only) and the early sign-off run on its placed design; then the 1.0 flow through placement with the floorplan check and the equivalence proof, and the early sign-off run on the placed design. The stages of 1.2, 1.3 and 2.0 after placement need routed layouts, which CI does not build; they run in `make signoff` |
 | `make gds views` | The flow to GDS and the hand-off views (LEF, Liberty at SS, TT and FF from sign-off's parasitics, netlist, SPEF, SDC) in `build/kahayan_ctu` |
-| `make signoff` | The whole rebuild of 1.0 to 2.0: the five layouts and their views in turn (`make layouts`), then each release's own checks and sign-off run, two side by side, at `SIGNOFF_JOBS` (6) threads each, 2.0's first |
+| `make signoff` | The whole rebuild of 1.0 to 2.0: the five layouts and their views in turn (`make layouts`), then each release's own checks and sign-off run, two side by side, at `SIGNOFF_JOBS` (6) threads each, 2.0's first. Sign-off's record check holds every configuration within 2% of `runs/signoff.csv` |
 | `make g1200-signoff` | Release 2.0 alone: synthesis and layout at 830 ps in `build/kahayan_ctu_1200`, views, its checks and reports, and its sign-off run |
 | `make g1200-place`, `make g1200-check`, `make g1200-reports` | 2.0 through placement; its floorplan and scan check with its spare plan; clock, delay-cell and path-class reports |
 | `make g1200-handoff`, `make g1200-check-dropin` | The hand-off package of 2.0 in `build/kahayan_ctu_1200/handoff`, with both view checks and the drop-in check against the 1.3 abstract (`g1200-check-dropin-bad` is its failing case) |
@@ -457,9 +472,10 @@ committed.
 | `make delay-cells` | The delay and hold cells of the routed design by endpoint class, binding mode and corner, and inserting repair |
 | `make assertion-runs` | The `resets` run of the RTL with every assertion, from all ones and three random starts |
 | `make arbiter-test` | Every grant of the bank arbiter against a round-robin model, the test of surviving mutant 22 (`arbiter-test-bad` is its failing case) |
+| `make crossing-test` | Both commit crossings of the 2.0 RTL from 16 random power-up states each: `hclk` idle until after the initialization, every row probed after the AHB reset; `clk` idle with `rst_n` low, busy read at every `hclk` edge (`crossing-test-bad` runs it on the 1.3 RTL, which must fail) |
 | `make mutant-proof` | The proof from the AHB reset that the surviving mutant changes no output (`mutant-proof-bad` is its failing case) |
 | `make handoff` | The hand-off package in `build/kahayan_ctu/handoff`, after a passing sign-off run, with the abstract and timing-model checks (`check-lef`, `check-liberty`, and their `-bad` cases) |
-| `make signoff SIGNOFF_FLAGS=` | A repeat without recording, held to `runs/signoff.csv` by sign-off's record check |
+| `make signoff SIGNOFF_FLAGS=--record` | The same, renewing `runs/signoff.csv` from the run instead of holding it to the record; only on purpose, after a layout change, with the record committed beside that change |
 | `make model` | The Murphi models of the port pipeline and the commit handshake (outside CI) |
 
 The documents are in `doc/`: the specification, the interface description,
