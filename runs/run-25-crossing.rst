@@ -139,3 +139,69 @@ report and the spare plan):
 
 The spare plan's grid gave one group more on this placement
 than on 1.2's; the floorplan and scan check holds the layout to that plan.
+
+4 make signoff held to the record
+=================================
+
+With ``SIGNOFF_FLAGS`` empty by default, ``make signoff NUM_THREADS=8`` ran
+in the project's folder on commit ``a0bdc93`` (the 2.0 record renewed),
+with the five layouts already built, so that ``make layouts`` ran no stage
+again. The documents of commit ``73cda45`` landed during the run; they
+changed comments in ``g1200/g1200.mk`` and ``signoff/kahayan_ctu_1200.toml``
+and no input of a check.
+
+.. code-block:: text
+
+   SIGNOFF PASS kahayan_ctu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS kahayan_ctu_1200: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS kahayan_ctu_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS kahayan_ctu_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS kahayan_ctu_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  record  39 of 39 items passed   (each of the five)
+
+Wall time 1 h 49 min (19:36 to 21:25 by the machine's clock). Earlier the
+configurations of 1.0, 1.1 and 1.2 had also passed one at a time with the
+same flags, beside the 2.0 layouts; that of 1.3 was stopped to start this
+command. It was not a fresh clone, as the
+release runs were.
+
+5 Hand-off and release bars of 2.0
+==================================
+
+``make g1200-handoff`` after the plain run of section 4, on commit
+``73cda45`` with a clean tree:
+
+.. code-block:: text
+
+   LEF CHECK PASS
+   PASS timing run equals sign-off, slow corner, setup: worst 73.070 ps, sign-off 73.120 ps
+   PASS timing run equals sign-off, fast corner, hold: worst 9.431 ps, sign-off 9.355 ps
+   LIBERTY CHECK PASS
+   manifest: commit 73cda4582322, tree clean
+   dropin: 750 pins compared, 0 differ; PASS
+
+The manifest names release 2.0, 1,200 MHz and run 25. ``signoff run
+signoff/kahayan_ctu_1200.toml --release -j 4 --out build/release_g12``
+(20:34 to 21:35, beside the 1.1 to 1.3 runs of section 4):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       11 of 11 items passed
+   PASS  record       39 of 39 items passed
+   SIGNOFF PASS kahayan_ctu_1200: 31 passed; not applicable: antenna, rebuilt, levels
+
+6 Not run or not checked
+========================
+
+- No fresh clone with an empty ``build/`` and ``HOME`` ran this release;
+  the runs of sections 3 to 5 used the project's folder.
+- The crossing test catches each fault only in starts where the faulty
+  flop powers up set. The opening of the acknowledge gate after a short
+  ``rst_n`` pulse and the two ``hclk`` edges that the AHB reset needs before
+  its release rest on reasoning, not on a test.
+- The commit model does not model the reset gates.
+- CI with the crossing test steps was not run before the landing; the
+  steps ran on their own (``make crossing-test crossing-test-bad``).

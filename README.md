@@ -78,7 +78,11 @@ path-class reports. Release 1.3's whole run (run 20) ends in SIGNOFF PASS
 as well. `make signoff` builds the 1.0, 1.1, 1.2, 1.3 and 2.0 layouts in
 turn (`make layouts`) and then runs the five sign-off runs two at a time,
 each held to its record in `runs/signoff.csv`, so that every release stays
-buildable and judged from the same checkout. Release 2.0 as released in
+buildable and judged from the same checkout. In run 25 a plain `make
+signoff NUM_THREADS=8` (commit `a0bdc93`, in the project's folder with the
+layouts built, so that no stage ran again) ended in SIGNOFF PASS for all
+five configurations, each with its record check at 39 of 39, in 1 h 49 min.
+Release 2.0 as released in
 run 24 (commit `b2931ad`) lacks the reset gates; the layout of run 25
 replaces it, and its hand-off package passes both view checks and the
 drop-in check (`make g1200-handoff`). The figures that rest on the SRAMs'
@@ -152,14 +156,10 @@ Open:
   checks) and fails on a copy with one term stuck at 0 (`make
   arbiter-test-bad`, 32 errors); sign-off's count, which the locked bench
   decides, still shows the survivor.
-- CI took 3,259 s at the landing of stop 22, against about 20 minutes
-  aimed at: the 2.0 steps (its flow through placement, its bench at 830 ps
-  and its early run) came on top of the 1.x steps. They now run as a second
-  lane beside the function steps. A trial of the two lanes in a clean
-  clone passed 13 of 13 steps in 2,501 s, at the lowest priority on a
-  machine that ran two sign-off runs at the same time (the function lane
-  2,501 s, the layout lane 2,115 s); its time on a free machine was not
-  measured.
+- CI takes about half an hour against about 20 minutes aimed at: the
+  landing CI of commit `850a112`, with the function and layout steps in two
+  lanes side by side, passed in 1,858 s. The crossing test adds well under
+  a minute to the layout lane.
 - Releases 1.0 to 1.3, and release 2.0 as released in run 24 (commit
   `b2931ad`), keep the commit crossing's fault (interface description,
   section 5): when `hclk` first runs with `ahb_hresetn` low only after the
@@ -198,7 +198,7 @@ Open:
   and no own check measures the rule's spacing.
 
 - Setup of release 1.3 at func SS is 24.4 ps (R5-3); release 2.0 does not
-  carry it (50.9 ps at 830 ps). ECO 1 took it from 110.3 ps: its
+  carry it (73.1 ps at 830 ps, run 25). ECO 1 took it from 110.3 ps: its
   bounds cone into the stage-2 queue's head register was synthesized in
   context, placed at the centres of its connections and repaired with the
   1.0 cells held, where the 1.0 cone had the whole flow's timing-driven
@@ -270,6 +270,18 @@ again with them from commit `ac5f00c` and renews its record (`a0bdc93`).
 No ECO script or patch on the routed database of run 24 was made. Run 25
 records the change, the tests before and after, the two layouts whose
 sign-off checks failed on the way, and the figures against run 22.
+
+Release 2.0 with the reset gates is made in run 25 from commit `73cda45`,
+in the project's folder rather than a fresh clone: after the plain `make
+signoff` above, `make g1200-handoff` passed the abstract check, the Liberty
+check (15 of 15: setup at SS 73.07 ps against sign-off's 73.12 ps, hold at
+FF 9.43 ps against 9.36 ps, every port arc within 6 ps) and the drop-in
+check (750 pins, none differ from 1.3), and wrote the manifest of release
+2.0, 1,200 MHz, run 25, on a clean tree. `signoff run
+signoff/kahayan_ctu_1200.toml --release` then gave SIGNOFF PASS (31 passed,
+faults 11 of 11 with the release faults, record 39 of 39) in about 61
+minutes at 4 threads, beside the 1.3 run of `make signoff`. Only documents
+and run records follow commit `73cda45`.
 
 ## Release 1.3
 
