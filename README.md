@@ -310,8 +310,9 @@ the way.
 
 Release 1.3 is made by the release run of run 21, on commit `dabc87f`: in a
 fresh clone beside the project's folder, where the lock check applies, with
-an empty `build/` and `HOME`, `make signoff SIGNOFF_FLAGS=` gave SIGNOFF PASS
-for `kahayan_ctu` (30 passed), `kahayan_ctu_eco1`, `kahayan_ctu_eco2` and
+an empty `build/` and `HOME`, `make signoff` held to the record (the flags
+cleared, as they now are by default) gave SIGNOFF PASS for `kahayan_ctu`
+(30 passed), `kahayan_ctu_eco1`, `kahayan_ctu_eco2` and
 `kahayan_ctu_eco3` (31 each), each with the record check at 39 of 39, in
 85.4 minutes of wall time on this machine (the four layouts and views in
 turn about 22, the sign-off runs two at a time about 63). With every
@@ -405,8 +406,8 @@ names the release, the change and the run.
 
 Release 1.0 is commit `91ad49b`. Its layout is the one recorded in run 14
 (commit `42e5b24`), rebuilt from a fresh clone with an empty `build/`, where
-`make signoff SIGNOFF_FLAGS=` passed with every figure within the record
-check, `make handoff` built the package and passed its view checks, and
+`make signoff` held to the record (the flags cleared, as they now are by
+default) passed with every figure within the record check, `make handoff` built the package and passed its view checks, and
 `signoff run signoff/kahayan_ctu.toml --release` passed with the nine faults
 of the configuration (run 15). The same release run in the project's folder
 also passed the lock check. Later commits change documents and run records,
