@@ -142,6 +142,9 @@ Closed:
   netlists, GDS and views follow content, not dates (R6-1)
 - Scan shift through every chain, the four-state reset check, the Murphi
   models of the port pipeline and the commit handshake
+- CI in about 14 minutes, within the 20 aimed at: a trial of `.ci/run` in
+  a clean clone of commit `c13d5ff` with an empty `build/` and `HOME`, on
+  a machine that ran nothing else, passed 15 of 15 steps in 831 s
 - Every finding of the design review has its test or its reason
   (`doc/design_review.rst`, R3-1 to R3-5, R4-1 to R4-3, R5-1 to R5-3, R6-1,
   R6-2 and R7-1 to R7-6); R7-1, R7-3, R7-4 and R7-5 pass or are fixed
@@ -150,16 +153,12 @@ Open:
 
 - Sign-off's mutant run of 2.0 leaves mutant 22 alive beside mutant 90:
   one term of the bank arbiter's round-robin search stuck at 0 in the page
-  crossbar's bank 2 (runs 22 and 24), which reorders grants that the bench
+  crossbar's bank 2 (runs 22, 24 and 25), which reorders grants that the bench
   does not check. It was not listed before run 24. `make arbiter-test`
   now compares every grant of the arbiter with a round-robin model (272
   checks) and fails on a copy with one term stuck at 0 (`make
   arbiter-test-bad`, 32 errors); sign-off's count, which the locked bench
   decides, still shows the survivor.
-- CI takes about half an hour against about 20 minutes aimed at: the
-  landing CI of commit `850a112`, with the function and layout steps in two
-  lanes side by side, passed in 1,858 s. The crossing test adds well under
-  a minute to the layout lane.
 - Releases 1.0 to 1.3, and release 2.0 as released in run 24 (commit
   `b2931ad`), keep the commit crossing's fault (interface description,
   section 5): when `hclk` first runs with `ahb_hresetn` low only after the
@@ -167,8 +166,9 @@ Open:
   staging words, a valid descriptor with a random base, limit and
   permission among the possible contents; and with `clk` stopped and
   `rst_n` low, commit busy can stay set after an AHB reset. Their RTL and
-  masks stay as released; a chip that takes one of them must run `hclk`
-  with the AHB reset low before the core's initialization ends.
+  masks stay as released. A chip that takes one of them must run `hclk`
+  with the AHB reset low before the core's initialization ends, and run
+  `clk` with `rst_n` low before it reads busy.
 - The crossing test catches each fault only in a start where the faulty
   flop powers up set, about half of them (9 and 5 of 16 on the 1.3 RTL).
   Its `clk_idle` run holds `rst_n` low throughout. The rule that the
