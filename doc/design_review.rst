@@ -39,8 +39,8 @@ DR-6   Commit with ``clk`` stopped holds                Serious   ``ahb_hreadyou
        lost to initialization
 DR-7   AHB reset alone after a commit invents a commit  Serious   Four-phase level handshake, each reset returns its  Bench ``resets``; model of    passes
        of bank 0, row 0                                           own side to idle                                    the commit handshake
-DR-8   The first transfer after ``ahb_hresetn`` meets   Serious   ``ahb_hresetn`` is a synchronous input of ``hclk``  Bench ``ahb``: access in the  passes
-       a slave still in reset                                                                                         first cycle after release
+DR-8   The first transfer after ``ahb_hresetn`` meets   Serious   ``ahb_hresetn`` released synchronously to           Bench ``ahb``: access in the  passes
+       a slave still in reset                                     ``hclk``                                            first cycle after release
 DR-9   A gated output register keeps ``rsp_valid``      Serious   Port registers ungated; gate enables include the    Gate-level runs from all      passes
        through reset                                              reset where the registers have one                  ones with ``rsp_ready`` low
 DR-10  Four page-bank columns leave 53 um for seven     Serious   Page banks in three columns first                   Placed trial                  passes

@@ -58,7 +58,7 @@ The maintenance port is an AHB-Lite slave in the ``hclk`` domain.
 =====================  ====  =====  ==========================================
 Port                   Dir   Width  Description
 =====================  ====  =====  ==========================================
-``ahb_hresetn``        in    1      Fabric reset, active low, synchronous
+``ahb_hresetn``        in    1      Fabric reset, active low, released synchronously
 ``ahb_hsel``           in    1      Slave select
 ``ahb_haddr``          in    12     Byte address in the 4 KiB window
 ``ahb_htrans``         in    2      Transfer type
